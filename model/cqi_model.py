@@ -320,7 +320,7 @@ def layer_t(lower_list, recips, hyp, sigma2):
                 square_m, square_x = flt18(square)
                 r_exp, r_mant = recips[j]
                 terms.append((square_m * r_mant, square_x - 32 - r_exp))
-            top = max(term_exp for mant, term_exp in terms if mant != 0)
+            top = max((term_exp for mant, term_exp in terms if mant != 0), default=0)
             total = sum(rhe(mant, top - term_exp) for mant, term_exp in terms if mant != 0)
             if sigma2 == 0 or total == 0:
                 results[k] = (1 << 14) - 1

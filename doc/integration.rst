@@ -1,0 +1,68 @@
+===============================
+Mayenne-CQI integration notes
+===============================
+
+1. Hand-off
+===========
+
+The block is delivered as one flat hard macro, ``cqi_engine``. The views are built by
+``make handoff`` from a clean checkout and are listed below.
+
+============================== ===================================================
+View                           Contents
+============================== ===================================================
+GDS                            Layout streamed with the kit's layer map
+LEF                            Abstract with pins on the die edges and M7 supply pins
+Liberty, SS and FF             Timing views, one written per corner
+Verilog                        Final netlist, scan inserted
+SPEF                           Extracted parasitics at each corner
+SDC                            Constraints for ``func`` and ``shift``
+============================== ===================================================
+
+Figures that rest on the SRAM macros use their typical-only Liberty with a 10% derate, so
+they are estimates.
+
+2. Clocks and resets
+====================
+
+Both clocks must run while either reset is asserted, because the reset synchronizers and
+every register use synchronous resets. A reset pulse must last at least three ``ctl_clk``
+cycles (12 ns). The two resets can be asserted in any order and alone. ``clk`` and
+``ctl_clk`` are asynchronous, and every crossing is inside the block.
+
+In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+In ``func`` mode both must be held at 0.
+
+3. Port timing
+==============
+
+The block's port budgets are given below. Delays count from the mean arrival of the
+block's clock at the port registers.
+
+============== ================ ================ ============================================
+Interface      Input delay      Output delay     Neighbour
+============== ================ ================ ============================================
+``ch_*``       355 ps           355 ps           Channel estimator, abutting on the west
+``rpt_*``      445 ps           445 ps           CSI report formatter, east
+``reg_*``      1.8 ns           1.8 ns           Modem control, north
+============== ================ ================ ============================================
+
+Each input is driven by the equivalent of ``BUFx2_ASAP7_75t_R`` and each output sees 5 fF.
+
+4. Power
+========
+
+The block's supply pins are M7 straps. M8 and M9 belong to the chip grid. The static IR
+drop limit of 3% per rail is analysed with feed points on the M7 straps at a 20 um pitch,
+where the chip's M8 straps are assumed to cross. This pitch is an assumption, and the chip
+grid must give feed points at least as dense. The drop at the chip level adds to the
+block's, so the chip's share must leave the block's 3%.
+
+The SRAM macros are counted at 3.0 mW for each 256x128 and 1.8 mW for the 256x64.
+
+5. Idle behaviour
+=================
+
+Between passes the unit clock gates are closed and only the root of the ``clk`` tree, the
+register port and the wake-up register of the ingress toggle. The block accepts a channel
+beat two cycles after ``ch_tvalid`` rises while its ingress gate is closed.

@@ -1,0 +1,255 @@
+=================================
+Mayenne-CQI block specification
+=================================
+
+1. Design
+=========
+
+Mayenne-CQI is the channel-quality engine of a 4x4 MIMO handset modem. For every tone and
+every rank and precoder hypothesis it receives the precoded channel, forms the MMSE Gram
+matrix, factors it as L D L^H without square roots, derives the post-MMSE SINR of each
+layer for a successive-cancellation receiver, maps each SINR to mutual information (MI),
+accumulates MI per codeword and subband, and at the end of a pass sends CQI reports. It is
+one flat level, ``cqi_engine``, on the ASAP7 kit, with six SRAM macros and about 50,000
+standard cells, and runs at 1.125 GHz (0.889 ns) at SS, 0.63 V, 100 C.
+
+A tone-hypothesis (TH) takes 32 / LANES cycles, where LANES is the number of complex
+multiply lanes in the Gram former and in the factor unit. LANES is 2, so a TH takes 16
+cycles. A pass of 273 tones and 12 hypotheses is 3,276 TH, or 52,416 cycles (46.6 us) of
+compute. Four such passes share a 500 us slot, so the engine is idle for more than half
+of it. The ports, registers and report format are given in the interface specification.
+
+2. Data flow
+============
+
+The units are listed below in the order of the data, which is also their order from west
+to east on the die.
+
+================= ================================================================== ===============
+Unit              Function                                                           Rate
+================= ================================================================== ===============
+``ch_ingress``    AXI4-Stream slave, skid buffer, framing and tag checks, void        1 beat a cycle
+                  entries, beat b written to channel SRAM b
+``ch_buffer``     Three 256x128 SRAMs as a ring of 256 TH, void flags, TH tags        1 TH / 16
+``gram_former``   G = H^H H + sigma2 I in factor order, normalization                 1 TH / 16
+``factor_unit``   L D L^H of G in one 16-cycle recirculation, four TH interleaved     1 TH / 16
+``factor_store``  Two 256x128 SRAMs holding L and the pivot reciprocals               1 TH / 16
+``sinr_unit``     Block inverses of L, per-layer log2(1 + SINR)                        1 TH / 16
+``mi_mapper``     MI curves, sums per codeword, read-modify-write of the MI store     1 TH / 16
+``mi_store``      One 256x64 SRAM of MI sums per hypothesis and subband               1 RMW / 16
+``cqi_quantizer`` Wideband and subband CQI, differentials, report words               end of pass
+``rpt_egress``    Report FIFO and stream output                                       1 word a cycle
+``reg_port``      Register file on ``ctl_clk``                                        250 MHz
+``pass_ctrl``     Start, setup capture, pass sequencing, events to the register port
+================= ================================================================== ===============
+
+TH arrive tone by tone and, within a tone, hypothesis by hypothesis. The ring stores no
+tags. The reader of the ring gives each TH its hypothesis, subband and last-of-pass flag by
+counting, and a void flag from a 256-bit array written by the ingress. Every unit passes
+void TH through, so every unit counts the same entries, and the mapper skips their update.
+
+3. Arithmetic
+=============
+
+3.1 Conventions
+---------------
+
+All values are integers with a stated number of fraction bits. RHE(x, n) is x / 2^n
+rounded to the nearest integer, with ties to the even one. For n of 0 or less it is an
+exact left shift. SAT(x, w) limits x to the range of a w-bit two's complement number and
+USAT(x, w) to [0, 2^w - 1]. FLT(v) gives an unsigned v as an 18-bit mantissa m and a
+shift x, with x = max(0, bitlen(v) - 18) and m = RHE(v, x). When the rounding gives
+m = 2^18, m is halved and x incremented. FLT(0) is (0, 0).
+
+The reference model (model/cqi_model.py) is the executable form of this section and is
+bit-exact with the RTL.
+
+3.2 Gram former
+---------------
+
+For hypothesis h with rank R, factor position k uses channel column PERM[k]. The exact Gram
+entries are G[i][k] = sum over rows of conj(H[row][PERM[i]]) H[row][PERM[k]], for
+k <= i < R, with SIGMA2 added to the diagonal. They fit 27 bits. The entries are then
+scaled by a shift s = max(0, bitlen(D) - 17), where D is the largest diagonal entry below
+position R. Each diagonal entry becomes USAT(RHE(G, s), 17) and each real and imaginary part
+of an off-diagonal entry SAT(RHE(G, s), 18). Positions R to 3 are padding, with a diagonal
+of 2^16 and off-diagonal entries of 0. Because the padding follows every used position, it
+changes no result.
+
+The Gram former uses LANES = 2 lanes of four real 12x12 multipliers. A lane forms one
+complex product a cycle, or in its sum-of-squares mode a^2 + b^2 + c^2 + d^2, which is two
+squared magnitudes. The ten unique entries need 24 complex products and 16 squared
+magnitudes, so each lane spends 12 complex cycles and 4 sum-of-squares cycles on a TH.
+
+3.3 Pivot reciprocal
+--------------------
+
+The reciprocal of a pivot d is formed in the boundary operation of the factor loop.
+
+#. A pivot below 1 is raised to 1.
+#. e = bitlen(d) - 1, and the mantissa is mn = d x 2^(16 - e), in [2^16, 2^17).
+#. The seed y0 is entry (mn / 2^10) mod 64 of a 64-entry table,
+   round(4096 / (1 + (i + 0.5) / 64)).
+#. One Newton step: t = RHE(mn y0, 12), u = 2^17 - t, y1 = RHE(y0 u, 18), limited to
+   [0, 1024].
+
+1/d is then y1 x 2^-(10 + e). y1 has one integer bit and 10 fraction bits, so that
+1/m = 1 is exact. The factor store keeps r_k = {e + s, y1} in 16 bits, with the exponent
+in the upper 5 bits, so that r_k is the reciprocal of the unscaled pivot.
+
+3.4 Factorization
+-----------------
+
+The factor order is the reverse of the decoding order, so codeword 2 leads and codeword 1
+closes. For k from 0 to 3, with A the scaled Gram matrix as it is updated:
+
+#. d_k = A[k][k], and (e_k, y1_k) is its reciprocal.
+#. L[i][k] = SAT(RHE(A[i][k] y1_k, e_k - 1), 16) for each part, i > k. L has 11 fraction
+   bits.
+#. Diagonal update, i > k: (m, x) = FLT(|A[i][k]|^2) and
+   A[i][i] = SAT(A[i][i] - RHE(m y1_k, 10 + e_k - x), 18).
+#. Off-diagonal update, k < j < i: the real part of A[i][j] loses
+   RHE(Lr Ar + Li Ai, 11) and the imaginary part RHE(Li Ar - Lr Ai, 11), where L = L[i][k]
+   and A = A[j][k], each then limited by SAT(., 18).
+
+The diagonal update uses |A[k+1][k]|^2, which is known before the reciprocal. On the way
+to the next pivot only one real multiply then follows the reciprocal.
+
+3.5 SINR
+--------
+
+Codeword 2 holds positions [0, N2) and codeword 1 positions [N2, R). Because codeword 2
+leads, the pivots of its block are exact for its layers alone, and its SINR is the one
+after codeword 1 is cancelled. Codeword 1's block is the Schur complement, which gives its
+SINR with every layer present. For each block the SINR unit forms the inverse of the
+block's unit-lower part of L by forward substitution. Each entry is
+
+  Linv[j][k] = SAT(RHE(-(L[j][k] x 2^11) - sum over m of L[j][m] Linv[m][k], 11), 18)
+
+per part, for m from k+1 to j-1, with 11 fraction bits.
+
+For each layer k of the block the unit then forms q_k, the sum over j from k to the end of
+the block of |Linv[j][k]|^2 r_j, as a floating sum. Each term has the mantissa
+m_j y1_j and the exponent x_j - 32 - (e_j + s), where (m_j, x_j) = FLT(|Linv[j][k]|^2)
+and |Linv[k][k]|^2 is 2^22. The terms are aligned to the largest exponent by RHE and
+added. With (ms, xs) = FLT(SIGMA2), (mq, xq) = FLT(sum) and (mp, xp) = FLT(ms mq), the
+product p_k = SIGMA2 q_k equals mp x 2^(xp + xs + xq + E), where E is the largest exponent.
+Since 1 + SINR = 1 / p, the unit gives t_k = -log2(p_k) with the log taken by Mitchell's
+approximation. The integer part is the position of the leading one, and the 10 fraction bits
+are the next bits of the mantissa, truncated. t_k is limited to [0, 16383], so it has
+4 integer and 10 fraction bits. SIGMA2 = 0 gives 16383.
+
+3.6 Mutual information
+----------------------
+
+Each layer's t selects one of 32 segments, each 0.5 wide, of the curve of its codeword's
+modulation. With seg = t / 512 and f = t mod 512, the MI is
+BASE[seg] + RHE(SLOPE[seg] f, 9), in bits per symbol with 12 fraction bits. The curves
+approximate the modulation-limited MI as a smooth minimum of the capacity t and the bits
+per symbol B (2, 4, 6 or 8):
+
+  MI(t) = -log2(2^(-2t) + 2^(-2B)) / 2, limited to [0, B].
+
+BASE holds the curve at the segment's start and SLOPE the rise to the next segment's start,
+both rounded to 12 fraction bits. model/gen_tables.py writes the tables into
+rtl/cqi_tables_pkg.sv.
+
+The MI of the layers of a codeword is summed for each TH. The mapper adds the two sums to
+the MI word of (hypothesis, subband) at address hypothesis x 19 + subband, and to the
+wideband sums of the hypothesis, which are kept in registers. The first update of an MI
+word in a pass writes instead of adding, as a 228-bit touched vector records.
+
+3.7 CQI
+-------
+
+The CQI of a sum S over N = tones x layers values is found by a four-step binary search
+over the thresholds T[1] to T[15]. Starting from c = 0, for step 8, 4, 2 and 1, c is raised
+by the step when S >= T[c + step] x N. With increasing thresholds this is the largest c with
+an average MI of at least T[c]. For the wideband CQI, N counts every tone of the pass. For a
+subband, N counts the tones of that subband, and the last subband can be shorter. Dropped TH
+add nothing to S, and N is not reduced for them.
+
+4. Memories
+===========
+
+All six memories are the kit's single-port ``fakeram_256x128`` and ``fakeram_256x64``
+behind wrappers. Read data is valid in the cycle after the read only. Their Liberty is
+typical-only, so timing through them carries a 10% derate, and every figure that rests on
+them is an estimate.
+
+The contents are listed below.
+
+========== ================= ========= ====================================================
+Instance   Macro             Word      Contents
+========== ================= ========= ====================================================
+u_ch0..2   fakeram_256x128   128 bits  Beat 0, 1 and 2 of a TH
+u_fac0     fakeram_256x128   128 bits  L entries 0 to 3, 32 bits each as {imaginary, real}
+u_fac1     fakeram_256x128   128 bits  L entries 4 and 5, then r_0 to r_3
+u_mi       fakeram_256x64    64 bits   {codeword-2 sum, codeword-1 sum}, 32 bits each
+========== ================= ========= ====================================================
+
+The L entries are in the order (1,0), (2,0), (3,0), (2,1), (3,1), (3,2). The channel ring
+reads first, and a colliding beat waits one cycle in the skid buffer. The factor store
+writes first, because the factor loop cannot stall, and the SINR unit waits. The mapper and
+the quantizer never use the MI store at the same time. The factor unit admits a TH only when
+it can reserve one of eight factor-store entries, so a write never finds the store full. The
+tags of the TH in the factor store are kept in registers beside it.
+
+5. Throughput
+=============
+
+The throughput figure is the number of cycles from the first channel beat accepted to the
+last report word transferred, for one 273-tone, 12-hypothesis pass with the report stream
+always ready. Its limit is 52,875 cycles (47.0 us). The budget is given below.
+
+================================================== ===========
+Item                                               Cycles
+================================================== ===========
+3,276 TH at 16 cycles                              52,416
+Fill: ingress, ring, Gram, factor, SINR, mapper    about 115
+Drain: 228 MI words read once, 49 report words     about 240
+Spare                                              about 100
+Limit                                              52,875
+================================================== ===========
+
+The drain depends on reading each MI word once. The wideband sums are kept in registers
+during the pass, and first-touch flags replace clearing the store by writes.
+
+6. Clocks, resets and modes
+===========================
+
+The clocks are listed below.
+
+========== ====================== ============= ============= =====================
+Clock      Function               ``func``      ``shift``     Uncertainty
+========== ====================== ============= ============= =====================
+clk        Compute                0.889 ns      10 ns         27 ps setup, 8 ps hold
+ctl_clk    Register port          4.0 ns        10 ns         100 ps setup, 8 ps hold
+========== ====================== ============= ============= =====================
+
+The two clocks are asynchronous. In ``func`` mode ``scan_en`` and ``test_mode`` are 0, and
+in ``shift`` mode both are 1 and both clocks run at 100 MHz.
+
+ASAP7 scan flip-flops have no asynchronous reset, so every register has a synchronous
+reset. Each reset input passes a two-flop synchronizer of plain flip-flops, so clocks must
+run during reset. Every unit clock gate is forced open while its domain is in reset, so that
+the registers behind it see reset edges. Each domain's reset is synchronized into the other.
+The receiving edge detectors of the crossing events load the synchronized value while the
+other domain is in reset and for four cycles after, so a reset never makes an event. The
+behaviour of each reset alone is given in the interface specification.
+
+The crossings between the domains are listed below.
+
+==================== ============ =========================================================
+Signal               Direction    Scheme
+==================== ============ =========================================================
+Start request        to clk       Level, two-flop synchronizer, four-phase with its acknowledge
+Start acknowledge    to ctl_clk   Level, two-flop synchronizer
+Captured setup       to clk       Held stable by the setup lock, copied in one cycle when the
+                                  synchronized start request is seen
+Events               to ctl_clk   Toggles, two-flop synchronizers, edge detectors
+ABORT request        to clk       Toggle, two-flop synchronizer, edge detector
+Busy                 to ctl_clk   Level, two-flop synchronizer
+Drop and pass counts to ctl_clk   Held stable from the done event, copied on it
+Reset of each domain both         Level, two-flop synchronizer
+==================== ============ =========================================================
