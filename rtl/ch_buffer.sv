@@ -183,7 +183,7 @@ module ch_buffer (
     // Read pipeline
     // ------------------------------------------------------------------------
 
-    // Tag fields: {void, hyp[3:0], sb[4:0], last}
+    // Tag fields: {last, sb[4:0], hyp[3:0], void}
     logic        access_valid;
     logic [10:0] access_tag;
 
@@ -198,7 +198,7 @@ module ch_buffer (
         if (clear)
             access_tag <= 11'd0;
         else if (rd_go)
-            access_tag <= {void_flag[read_ptr], hyp_count, sb_count, hyp_end & tone_end};
+            access_tag <= {hyp_end & tone_end, sb_count, hyp_count, void_flag[read_ptr]};
     end
 
     // Capture at the macro pins. The Gram former captures the word again
@@ -220,7 +220,7 @@ module ch_buffer (
 
     always_ff @(posedge clk) begin
         if (access_valid)
-            rd_data <= access_tag[10] ? 384'd0 : macro_rdata;
+            rd_data <= access_tag[0] ? 384'd0 : macro_rdata;
     end
 
 endmodule

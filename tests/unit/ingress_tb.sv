@@ -313,9 +313,9 @@ module ingress_tb;
             end else begin
                 entry_t e;
                 e = expected.pop_front();
-                check(rd_tag == {e.is_void, e.hyp, e.sb, e.last},
+                check(rd_tag == {e.last, e.sb, e.hyp, e.is_void},
                       $sformatf("entry %0d tag %h, expected %h", reads_done, rd_tag,
-                                {e.is_void, e.hyp, e.sb, e.last}));
+                                {e.last, e.sb, e.hyp, e.is_void}));
                 check(rd_data == e.data, $sformatf("entry %0d data", reads_done));
             end
             reads_done++;
