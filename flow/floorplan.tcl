@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Outline, macros, pins, tracks and taps
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_views
+read_corners {slow SS}
+read_verilog $::env(NETLIST)
+link_design cqi_engine
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set utilization 0.54
+set aspect      1.6
+set row_height  0.270
+set site_width  0.054
+
+# The core's south edge lies on both the row grid and the M4 track grid (0.048 um), so the
+# macros' left-edge pins stand on tracks when the macros are flush with it.
+set margin 2.160
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "core %.3f x %.3f um at %.0f%%" $core_width $core_height [expr {100 * $utilization}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# West to east in data-flow order. Pins sit on each macro's left edge, so R0 faces west and MY
+# faces east. Pairs abut back to back, and a logic channel lies between facing pin edges.
+set macro_plan {
+    gap u_ch0  MY
+    gap u_ch1  R0
+    -   u_ch2  MY
+    gap u_fac0 R0
+    -   u_fac1 MY
+    gap u_mi   R0
+    gap
+}
+
+proc find_macro {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*${name}.u_macro" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro for $name, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+set macro_width 0.0
+set gaps        0
+foreach {spacing name orientation} $macro_plan {
+    if {$spacing eq "gap"} { incr gaps }
+    if {$name ne ""} {
+        set master [[find_macro $name] getMaster]
+        set macro_width [expr {$macro_width + double([$master getWidth]) / $dbu}]
+    }
+}
+
+# The spare width is shared equally by the west strip, the three channels and the east strip
+set channel [expr {floor(($core_width - $macro_width) / $gaps / $site_width) * $site_width}]
+set min_channel 20.0
+puts [format "macro row %.2f um, channel %.2f um" $macro_width $channel]
+if {$channel < $min_channel} {
+    error [format "channels of %.2f um are under %.1f um: the core is too narrow for the macro row" $channel $min_channel]
+}
+
+set x $margin
+foreach {spacing name orientation} $macro_plan {
+    if {$spacing eq "gap"} { set x [expr {$x + $channel}] }
+    if {$name eq ""} continue
+    set inst [find_macro $name]
+    place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# A 1 um ring around every macro stays free of cells, and rows are cut there
+set halo 1.0
+foreach {spacing name orientation} $macro_plan {
+    if {$name eq ""} continue
+    set box [[find_macro $name] getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - int($halo * $dbu)}] [expr {[$box yMin]}] \
+        [expr {[$box xMax] + int($halo * $dbu)}] [expr {[$box yMax] + int($halo * $dbu)}]
+}
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west_pins  [get_ports {ch_*}]
+set east_pins  [get_ports {rpt_*}]
+set north_mid  [get_ports {reg_* clk ctl_clk rst_n ctl_rst_n}]
+set north_rest [get_ports {scan_* test_mode}]
+
+set third [expr {$die_width / 3}]
+set_io_pin_constraint -pin_names $west_pins  -region left:*
+set_io_pin_constraint -pin_names $east_pins  -region right:*
+set_io_pin_constraint -pin_names $north_mid  -region top:[format %.2f-%.2f $third [expr {2 * $third}]]
+set_io_pin_constraint -pin_names $north_rest -region top:*
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L
+
+write_db $build/floorplan.odb
