@@ -12,10 +12,13 @@ import cqi_model as model
 
 
 def table_lines(name, width, values, indent="    "):
-    lines = [f"{indent}localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{"]
-    for start in range(0, len(values), 8):
-        chunk = ", ".join(f"{width}'d{value}" for value in values[start:start + 8])
-        tail = "," if start + 8 < len(values) else ""
+    """A flat vector with element i at [width*i +: width], highest element first."""
+    count = len(values)
+    lines = [f"{indent}localparam logic [{count * width - 1}:0] {name} = {{"]
+    ordered = list(reversed(values))
+    for start in range(0, count, 8):
+        chunk = ", ".join(f"{width}'d{value}" for value in ordered[start:start + 8])
+        tail = "," if start + 8 < count else ""
         lines.append(f"{indent}    {chunk}{tail}")
     lines.append(f"{indent}}};")
     return lines

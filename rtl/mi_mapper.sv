@@ -44,10 +44,10 @@ module mi_mapper
     function automatic logic [27:0] curve_point(input logic [1:0] modulation, input logic [4:0] segment);
         logic [27:0] point;
         case (modulation)
-            2'd0:    point = {MI_BASE_QPSK[segment], MI_SLOPE_QPSK[segment]};
-            2'd1:    point = {MI_BASE_16QAM[segment], MI_SLOPE_16QAM[segment]};
-            2'd2:    point = {MI_BASE_64QAM[segment], MI_SLOPE_64QAM[segment]};
-            default: point = {MI_BASE_256QAM[segment], MI_SLOPE_256QAM[segment]};
+            2'd0:    point = {MI_BASE_QPSK[16*segment +: 16], MI_SLOPE_QPSK[12*segment +: 12]};
+            2'd1:    point = {MI_BASE_16QAM[16*segment +: 16], MI_SLOPE_16QAM[12*segment +: 12]};
+            2'd2:    point = {MI_BASE_64QAM[16*segment +: 16], MI_SLOPE_64QAM[12*segment +: 12]};
+            default: point = {MI_BASE_256QAM[16*segment +: 16], MI_SLOPE_256QAM[12*segment +: 12]};
         endcase
         return point;
     endfunction

@@ -60,7 +60,7 @@ module pivot_reciprocal
 
     always_ff @(posedge clk) begin
         seed_normal   <= normal;
-        seed          <= RECIP_SEED[normal[15:10]];
+        seed          <= RECIP_SEED[12*normal[15:10] +: 12];
         seed_exponent <= normal_exponent;
     end
 

@@ -247,7 +247,7 @@ module reg_port
     always_ff @(posedge ctl_clk) begin
         if (ctl_rst) begin
             for (int c = 0; c < 15; c++) begin
-                cfg_thresh[16*c +: 16] <= DEFAULT_THRESH[c];
+                cfg_thresh[16*c +: 16] <= DEFAULT_THRESH[16*c +: 16];
             end
         end else begin
             for (int n = 0; n < 7; n++) begin
