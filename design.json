@@ -59,7 +59,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "cqi_engine_tb",
+    "files": [
+      "tb/cqi_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=compute_reset",
+      "+test=control_reset",
+      "+test=backpressure",
+      "+test=setup_writes",
+      "+test=framing",
+      "+test=small_setups",
+      "+test=abort",
+      "+test=ranks",
+      "+test=gate_wake",
+      "+test=start_races",
+      "+test=random +seed=7"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/cqi_model.py",
   "macros": [

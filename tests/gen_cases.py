@@ -1,0 +1,487 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py
+# Stimulus and expected reports for the testbench
+# ----------------------------------------------------------------------------
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import cqi_model as model  # noqa: E402
+
+CASE_DIR = os.path.join(HERE, "cases")
+LINE_BITS = 160
+
+# Header line fields
+HEAD_REGS = 0
+HEAD_BEATS = 16
+HEAD_REPORT = 32
+HEAD_DROPPED = 48
+HEAD_FRAME_ERR = 64
+HEAD_TAG_ERR = 65
+HEAD_VALID = 66
+HEAD_NUM_TH = 80
+
+# Register addresses
+ADDR_PASS_CFG = 0x04
+ADDR_SIGMA2 = 0x05
+ADDR_THRESH = 0x08
+ADDR_HYP_CFG = 0x10
+
+
+# ============================================================================
+# Register setup
+# ============================================================================
+
+def setup_writes(setup, num_hyp_field=None, num_tones_field=None, sb_size_field=None, hyp_words=None):
+    """Full list of (address, data) writes for every captured register."""
+    num_hyp = setup.num_hyp if num_hyp_field is None else num_hyp_field
+    num_tones = setup.num_tones if num_tones_field is None else num_tones_field
+    sb_size = setup.sb_size if sb_size_field is None else sb_size_field
+    writes = [(ADDR_PASS_CFG, (num_tones & 0x1FF) | (num_hyp & 0xF) << 16 | (sb_size & 0x1F) << 24),
+              (ADDR_SIGMA2, setup.sigma2 & 0xFFFFFF)]
+    thresholds = list(setup.thresholds) + [0]
+    for index in range(8):
+        writes.append((ADDR_THRESH + index, thresholds[2 * index] | thresholds[2 * index + 1] << 16))
+    for h in range(model.MAX_HYP):
+        word = setup.hypotheses[h].word() if hyp_words is None else hyp_words[h]
+        writes.append((ADDR_HYP_CFG + h, word))
+    return writes
+
+
+# ============================================================================
+# Channels and beats
+# ============================================================================
+
+def random_channel(rng, scale):
+    channel = [[None] * 4 for _ in range(4)]
+    for row in range(4):
+        for col in range(4):
+            re = int(round(rng.gauss(0.0, scale)))
+            im = int(round(rng.gauss(0.0, scale)))
+            channel[row][col] = (max(-2048, min(2047, re)), max(-2048, min(2047, im)))
+    return channel
+
+
+def random_words(rng, count, low=40.0, high=900.0):
+    """Channel words with a spread of gains, so the reports cover many CQI values."""
+    words = []
+    for _ in range(count):
+        scale = math.exp(rng.uniform(math.log(low), math.log(high)))
+        words.append(model.pack_channel(random_channel(rng, scale)))
+    return words
+
+
+def collinear_channel(rng, scale, spread):
+    """Four nearly equal columns: small pivots, so L and its inverse saturate."""
+    base = [(rng.gauss(0.0, scale), rng.gauss(0.0, scale)) for _ in range(4)]
+    channel = [[None] * 4 for _ in range(4)]
+    for row in range(4):
+        for col in range(4):
+            re = int(round(base[row][0] + rng.gauss(0.0, spread)))
+            im = int(round(base[row][1] + rng.gauss(0.0, spread)))
+            channel[row][col] = (max(-2048, min(2047, re)), max(-2048, min(2047, im)))
+    return channel
+
+
+def corner_channel(rng, index):
+    """Full-scale, zero-column, all-zero, tiny and collinear channels in turn."""
+    kind = index % 5
+    if kind == 0:
+        return [[(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(4)] for _ in range(4)]
+    if kind == 1:
+        channel = random_channel(rng, 900.0)
+        zero = rng.randrange(4)
+        for row in range(4):
+            channel[row][zero] = (0, 0)
+        return channel
+    if kind == 2:
+        return [[(0, 0)] * 4 for _ in range(4)]
+    if kind == 3:
+        return [[(rng.randint(-3, 3), rng.randint(-3, 3)) for _ in range(4)] for _ in range(4)]
+    return collinear_channel(rng, 1200.0, 1.0)
+
+
+def tag(tone, hyp):
+    return (tone & 0x1FF) << 4 | (hyp & 0xF)
+
+
+def frame(word, tone, hyp, length=3, last_at=2, user=None):
+    """Beats of one TH: (tlast, tuser, tdata); user overrides the tag on every beat."""
+    value = tag(tone, hyp) if user is None else user
+    beats = []
+    for beat in range(length):
+        data = (word >> (128 * (beat % 3))) & ((1 << 128) - 1)
+        beats.append((int(beat == last_at), value, data))
+    return beats
+
+
+def clean_beats(setup, words):
+    beats = []
+    for tone in range(setup.num_tones):
+        for hyp in range(setup.num_hyp):
+            beats.extend(frame(words[tone * setup.num_hyp + hyp], tone, hyp))
+    return beats
+
+
+# ============================================================================
+# Ingress framing rules
+# ============================================================================
+
+def ingress(setup, beats, allow_leftover=False):
+    """Stored words, void set and error flags of a pass fed with these beats."""
+    total = setup.num_th
+    expected = 0
+    stored = {}
+    void = set()
+    frame_err = False
+    tag_err = False
+    position = 0
+    while expected < total and position < len(beats):
+        end = position
+        while end < len(beats) and not beats[end][0]:
+            end += 1
+        if end == len(beats):
+            raise ValueError("beats end inside a frame")
+        group = beats[position:end + 1]
+        position = end + 1
+
+        user = group[0][1]
+        hyp = user & 0xF
+        tone = (user >> 4) & 0x1FF
+        index = tone * setup.num_hyp + hyp
+        tag_ok = (user >> 13) == 0 and hyp < setup.num_hyp and tone < setup.num_tones and index >= expected
+        if not tag_ok:
+            tag_err = True
+            continue
+        if index > expected:
+            void.update(range(expected, index))
+            tag_err = True
+            expected = index
+        if len(group) != 3:
+            frame_err = True
+            continue
+        stored[index] = group[0][2] | group[1][2] << 128 | group[2][2] << 256
+        void.discard(index)
+        expected = index + 1
+    if expected < total:
+        raise ValueError("pass does not complete: %d of %d" % (expected, total))
+    if position != len(beats) and not allow_leftover:
+        raise ValueError("%d beats left after the pass ends" % (len(beats) - position))
+    return stored, void, frame_err, tag_err, position
+
+
+# ============================================================================
+# Case files
+# ============================================================================
+
+def line(value):
+    return "%040x" % (value & ((1 << LINE_BITS) - 1))
+
+
+def write_case(name, setup, beats, writes=None, run=True, note=""):
+    """One $readmemh file: header, register writes, beats, expected report (sequence 0)."""
+    if writes is None:
+        writes = setup_writes(setup)
+    report = []
+    dropped = 0
+    frame_err = False
+    tag_err = False
+    valid = setup.valid()
+    if valid and run:
+        stored, void, frame_err, tag_err, _ = ingress(setup, beats)
+        words = [stored.get(index, 0) for index in range(setup.num_th)]
+        report = model.run_pass(setup, words, frozenset(void), 0)
+        dropped = len(void)
+    head = (len(writes) << HEAD_REGS | len(beats) << HEAD_BEATS | len(report) << HEAD_REPORT
+            | dropped << HEAD_DROPPED | int(frame_err) << HEAD_FRAME_ERR | int(tag_err) << HEAD_TAG_ERR
+            | int(valid) << HEAD_VALID | (setup.num_th & 0xFFFF) << HEAD_NUM_TH)
+    path = os.path.join(CASE_DIR, name + ".hex")
+    with open(path, "w") as out:
+        out.write("// Generated by tests/gen_cases.py from model/cqi_model.py; do not edit\n")
+        out.write("// %s\n" % (note or name))
+        out.write(line(head) + "\n")
+        for address, data in writes:
+            out.write(line(address << 32 | data) + "\n")
+        for tlast, user, data in beats:
+            out.write(line(tlast << 144 | user << 128 | data) + "\n")
+        for word in report:
+            out.write(line(word) + "\n")
+    return report
+
+
+def random_hypothesis(rng):
+    rank = rng.randint(1, 4)
+    n1 = rng.randint(1, rank)
+    perm = [0, 1, 2, 3]
+    rng.shuffle(perm)
+    return model.Hypothesis(rank=rank, n1=n1, perm=perm, mod1=rng.randint(0, 3), mod2=rng.randint(0, 3))
+
+
+def random_thresholds(rng):
+    values = sorted(rng.randint(200, 30000) for _ in range(15))
+    return tuple(values)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def build_all():
+    rng = random.Random(20261220)
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for stale in os.listdir(CASE_DIR):
+        if stale.endswith(".hex"):
+            os.remove(os.path.join(CASE_DIR, stale))
+    reports = {}
+
+    # Register defaults after a control reset
+    defaults = model.PassSetup()
+    write_case("defaults", defaults, [], run=False, note="register reset values")
+
+    # Full pass at full rate
+    hyps = [random_hypothesis(rng) for _ in range(model.MAX_HYP)]
+    hyps[0] = model.Hypothesis()
+    workload = model.PassSetup(num_tones=273, num_hyp=12, sb_size=15, sigma2=0x1000, hypotheses=hyps)
+    words = random_words(rng, workload.num_th)
+    reports["workload"] = write_case("workload", workload, clean_beats(workload, words),
+                                     note="273 tones, 12 hypotheses, clean stream")
+
+    # General small passes
+    mid = model.PassSetup(num_tones=16, num_hyp=4, sb_size=3, sigma2=0x2400,
+                          thresholds=random_thresholds(rng),
+                          hypotheses=[random_hypothesis(rng) for _ in range(4)])
+    mid_words = random_words(rng, mid.num_th)
+    reports["mid"] = write_case("mid", mid, clean_beats(mid, mid_words), note="16 tones, 4 hypotheses")
+
+    small = model.PassSetup(num_tones=9, num_hyp=3, sb_size=4, sigma2=0x0C00,
+                            hypotheses=[random_hypothesis(rng) for _ in range(3)])
+    small_words = random_words(rng, small.num_th)
+    reports["small"] = write_case("small", small, clean_beats(small, small_words), note="9 tones, 3 hypotheses")
+
+    # Same stream, every captured register changed
+    small_alt = model.PassSetup(num_tones=9, num_hyp=3, sb_size=2, sigma2=0x3100,
+                                thresholds=random_thresholds(rng),
+                                hypotheses=[random_hypothesis(rng) for _ in range(3)])
+    reports["small_alt"] = write_case("small_alt", small_alt, clean_beats(small_alt, small_words),
+                                      note="stream of small, other setup")
+
+    # Same setup as small, other thresholds only
+    small_thresh = model.PassSetup(num_tones=9, num_hyp=3, sb_size=4, sigma2=0x0C00,
+                                   thresholds=random_thresholds(rng), hypotheses=small.hypotheses)
+    reports["small_thresh"] = write_case("small_thresh", small_thresh, clean_beats(small_thresh, small_words),
+                                         note="small with other thresholds")
+
+    tiny = model.PassSetup(num_tones=2, num_hyp=1, sb_size=1, sigma2=0x0800,
+                           hypotheses=[model.Hypothesis(rank=2, n1=1, perm=(2, 0, 1, 3), mod1=1, mod2=3)])
+    reports["tiny"] = write_case("tiny", tiny, clean_beats(tiny, random_words(rng, 2)), note="2 tones, 1 hypothesis")
+
+    # Long enough for the ring to fill at full rate
+    ring = model.PassSetup(num_tones=40, num_hyp=10, sb_size=3, sigma2=0x1400,
+                           thresholds=random_thresholds(rng),
+                           hypotheses=[random_hypothesis(rng) for _ in range(10)])
+    reports["ring"] = write_case("ring", ring, clean_beats(ring, random_words(rng, ring.num_th)),
+                                 note="400 TH, fills the ring")
+
+    # Odd sizes
+    one_hyp = model.PassSetup(num_tones=7, num_hyp=1, sb_size=3, sigma2=0x1800,
+                              hypotheses=[model.Hypothesis(rank=3, n1=2, perm=(3, 1, 0, 2), mod1=3, mod2=1)])
+    reports["one_hyp"] = write_case("one_hyp", one_hyp, clean_beats(one_hyp, random_words(rng, 7)),
+                                    note="one hypothesis, 7 tones, subbands of 3")
+
+    odd = model.PassSetup(num_tones=11, num_hyp=5, sb_size=4, sigma2=0x0600,
+                          hypotheses=[random_hypothesis(rng) for _ in range(5)])
+    reports["odd"] = write_case("odd", odd, clean_beats(odd, random_words(rng, odd.num_th)),
+                                note="11 tones, 5 hypotheses, subbands of 4")
+
+    single = model.PassSetup(num_tones=1, num_hyp=1, sb_size=1, sigma2=0x1000,
+                             hypotheses=[model.Hypothesis(rank=1, n1=1, perm=(1, 0, 2, 3), mod1=0)])
+    reports["single"] = write_case("single", single, clean_beats(single, random_words(rng, 1)),
+                                   note="one TH")
+
+    max_sb = model.PassSetup(num_tones=38, num_hyp=1, sb_size=2, sigma2=0x2000,
+                             hypotheses=[model.Hypothesis(rank=2, n1=1, perm=(0, 3, 1, 2), mod1=2, mod2=1)])
+    reports["max_sb"] = write_case("max_sb", max_sb, clean_beats(max_sb, random_words(rng, 38)),
+                                   note="19 subbands")
+
+    wide_sb = model.PassSetup(num_tones=5, num_hyp=2, sb_size=31, sigma2=0x0400,
+                              hypotheses=[random_hypothesis(rng) for _ in range(2)])
+    reports["wide_sb"] = write_case("wide_sb", wide_sb, clean_beats(wide_sb, random_words(rng, 10)),
+                                    note="one subband of 31 tones, 5 used")
+
+    # Ranks and codeword splits, with the finding-1 channel on tone 0
+    finding = [[(0, 0)] * 4 for _ in range(4)]
+    finding[0][0] = (1024, 0)
+    finding[0][1] = (1024, 0)
+    finding[1][1] = (1024, 0)
+    finding_word = model.pack_channel(finding)
+    split_hyps = []
+    mod = 0
+    for rank in range(1, 5):
+        for n1 in range(1, rank + 1):
+            perm = [0, 1, 2, 3]
+            rng.shuffle(perm)
+            split_hyps.append(model.Hypothesis(rank=rank, n1=n1, perm=perm, mod1=mod % 4, mod2=(mod + 1) % 4))
+            mod += 1
+    split_hyps[1] = model.Hypothesis(rank=2, n1=1, perm=(1, 0, 2, 3), mod1=2, mod2=2)
+    split_hyps.append(model.Hypothesis(rank=4, n1=2, perm=(1, 1, 2, 2), mod1=3, mod2=0))
+    split_hyps.append(model.Hypothesis(rank=3, n1=3, perm=(3, 2, 1, 0), mod1=1, mod2=3))
+    ranks = model.PassSetup(num_tones=5, num_hyp=12, sb_size=2, sigma2=104858,
+                            thresholds=random_thresholds(rng), hypotheses=split_hyps)
+    ranks_words = random_words(rng, ranks.num_th)
+    for hyp in range(12):
+        ranks_words[hyp] = finding_word
+    reports["ranks"] = write_case("ranks", ranks, clean_beats(ranks, ranks_words),
+                                  note="every rank and codeword split, finding-1 channel on tone 0")
+
+    finding_setup = model.PassSetup(num_tones=3, num_hyp=1, sb_size=1, sigma2=104858,
+                                    hypotheses=[model.Hypothesis(rank=2, n1=1, perm=(1, 0, 2, 3), mod1=2, mod2=2)])
+    reports["finding1"] = write_case("finding1", finding_setup, clean_beats(finding_setup, [finding_word] * 3),
+                                     note="rank 2, codeword 2 on h2 = (0.5, 0.5, 0, 0), sigma2 = 0.025")
+
+    # Nearly singular channels at small noise
+    illcond_hyps = [model.Hypothesis(rank=4, n1=n1, perm=perm, mod1=3, mod2=2)
+                    for n1, perm in ((1, (0, 1, 2, 3)), (2, (3, 2, 1, 0)), (3, (1, 3, 0, 2)), (4, (2, 0, 3, 1)))]
+    illcond_hyps += [model.Hypothesis(rank=3, n1=1, perm=(0, 1, 2, 3), mod1=3, mod2=3)]
+    illcond = model.PassSetup(num_tones=8, num_hyp=5, sb_size=4, sigma2=16,
+                              thresholds=random_thresholds(rng), hypotheses=illcond_hyps)
+    illcond_words = [model.pack_channel(collinear_channel(rng, 600.0, rng.choice((2.0, 8.0, 30.0))))
+                     for _ in range(illcond.num_th)]
+    reports["illcond"] = write_case("illcond", illcond, clean_beats(illcond, illcond_words),
+                                    note="nearly collinear columns, saturating L and its inverse")
+
+    # Extreme channels at the smallest and largest noise
+    for name, sigma2 in (("corners_low", 1), ("corners_high", 0xFFFFFF)):
+        corners = model.PassSetup(num_tones=6, num_hyp=12, sb_size=2, sigma2=sigma2,
+                                  thresholds=random_thresholds(rng),
+                                  hypotheses=[random_hypothesis(rng) for _ in range(12)])
+        corner_words = [model.pack_channel(corner_channel(rng, index)) for index in range(corners.num_th)]
+        reports[name] = write_case(name, corners, clean_beats(corners, corner_words),
+                                   note="full-scale, zero, tiny and collinear channels, SIGMA2 %d" % sigma2)
+
+    # Invalid setups: each start is consumed with SETUP_ERR and no report
+    base = model.PassSetup(num_tones=4, num_hyp=2, sb_size=2, hypotheses=[model.Hypothesis()] * 2)
+    bad_n1 = model.PassSetup(num_tones=4, num_hyp=2, sb_size=2,
+                             hypotheses=[model.Hypothesis(), model.Hypothesis(rank=2, n1=3)])
+    write_case("bad_n1", bad_n1, [], run=False, note="N1 above RANK on hypothesis 1")
+    invalid = (("bad_hyp0", setup_writes(base, num_hyp_field=0), "NUM_HYP 0"),
+               ("bad_hyp13", setup_writes(base, num_hyp_field=13), "NUM_HYP 13"),
+               ("bad_tones0", setup_writes(base, num_tones_field=0), "NUM_TONES 0"),
+               ("bad_sb0", setup_writes(base, sb_size_field=0), "SB_SIZE 0"),
+               ("bad_nsb", setup_writes(base, num_tones_field=20, sb_size_field=1), "20 subbands"))
+    for name, writes, note in invalid:
+        check_invalid(name, writes)
+        write_case(name, base, [], writes=writes, run=False, note=note)
+    assert not bad_n1.valid()
+
+    # An invalid split beyond NUM_HYP does not matter
+    ignored_hyps = [model.Hypothesis(rank=3, n1=1, perm=(2, 1, 0, 3)), model.Hypothesis(rank=1, n1=1)]
+    ignored_hyps += [model.Hypothesis(rank=1, n1=4)] * 10
+    ignored = model.PassSetup(num_tones=3, num_hyp=2, sb_size=2, hypotheses=ignored_hyps)
+    reports["ignored_hyp"] = write_case("ignored_hyp", ignored, clean_beats(ignored, random_words(rng, 6)),
+                                        note="N1 above RANK on hypotheses past NUM_HYP")
+
+    # Framing errors
+    framing = model.PassSetup(num_tones=6, num_hyp=3, sb_size=2, sigma2=0x1400,
+                              hypotheses=[random_hypothesis(rng) for _ in range(3)])
+    fw = random_words(rng, framing.num_th + 4)
+    beats = []
+    beats += frame(fw[0], 0, 0)
+    beats += frame(fw[1], 0, 1, length=2, last_at=1)            # tlast early on beat 1
+    beats += frame(fw[1], 0, 1, length=1, last_at=0)            # its beat 2 alone
+    beats += frame(fw[1], 0, 1)                                 # resent in order
+    beats += frame(fw[2], 0, 2)
+    beats += frame(fw[3], 1, 0, last_at=3)                      # tlast missing on beat 2
+    beats += frame(fw[4], 1, 1)
+    beats += frame(fw[5], 1, 2)                                 # 1/0 and 1/1 void
+    beats += frame(fw[18], 2, 3)                                # hyp >= NUM_HYP
+    beats += frame(fw[19], 6, 0)                                # tone >= NUM_TONES
+    beats += frame(fw[20], 2, 0, user=tag(2, 0) | 1 << 13)      # bits [15:13]
+    beats += frame(fw[21], 2, 0, user=tag(2, 0) | 1 << 15)
+    beats += frame(fw[6], 2, 0)
+    beats += frame(fw[7], 2, 1)
+    beats += frame(fw[1], 0, 1)                                 # behind the expected index
+    beats += frame(fw[10], 3, 1)                                # 2/2 and 3/0 void
+    beats += frame(fw[12], 4, 0, length=4, last_at=3)           # too long, voids 3/2
+    beats += frame(fw[12], 4, 0)
+    beats += frame(fw[13], 4, 1)
+    beats += frame(fw[16], 5, 1)                                # 4/2 and 5/0 void
+    beats += frame(fw[17], 5, 2)
+    reports["framing"] = write_case("framing", framing, beats, note="misplaced tlast, bad tags, gaps")
+    stored, void, frame_err, tag_err, _ = ingress(framing, beats)
+    assert sorted(void) == [3, 4, 8, 9, 11, 14, 15] and frame_err and tag_err, sorted(void)
+
+    # Pass cut by a compute reset between beats, and the stream that follows it
+    cut = model.PassSetup(num_tones=5, num_hyp=2, sb_size=2, sigma2=0x0A00,
+                          hypotheses=[random_hypothesis(rng) for _ in range(2)])
+    cw = random_words(rng, cut.num_th)
+    cut_beats = clean_beats(cut, cw)
+    write_case("cut_head", cut, cut_beats[:13], run=False, note="first 13 beats, then compute reset")
+    resume = cut_beats[13:15] + cut_beats
+    reports["cut_tail"] = write_case("cut_tail", cut, resume, note="beats 1 and 2 of TH 4, then the whole stream")
+    stored, void, frame_err, tag_err, _ = ingress(cut, resume)
+    assert frame_err and tag_err
+
+    # The final TH first arrives malformed, then whole
+    last_bad = model.PassSetup(num_tones=3, num_hyp=2, sb_size=2, sigma2=0x0C00,
+                               hypotheses=[random_hypothesis(rng) for _ in range(2)])
+    lw = random_words(rng, last_bad.num_th)
+    last_beats = clean_beats(last_bad, lw)[:15]
+    last_beats += frame(lw[5], 2, 1, length=2, last_at=1)
+    last_beats += frame(lw[5], 2, 1, length=1, last_at=0)
+    last_beats += frame(lw[5], 2, 1)
+    reports["last_bad"] = write_case("last_bad", last_bad, last_beats, note="final TH short, then resent")
+
+    # More dropped TH than the header field holds
+    mass = model.PassSetup(num_tones=30, num_hyp=12, sb_size=2, sigma2=0x1000,
+                           hypotheses=[random_hypothesis(rng) for _ in range(12)])
+    mw = random_words(rng, mass.num_th)
+    mass_beats = frame(mw[0], 0, 0)
+    for index in range(300, mass.num_th):
+        mass_beats += frame(mw[index], index // 12, index % 12)
+    reports["mass_drop"] = write_case("mass_drop", mass, mass_beats, note="299 TH dropped")
+
+    # Tag errors only, with a dropped tail filled by voids
+    gaps = model.PassSetup(num_tones=4, num_hyp=4, sb_size=3, sigma2=0x0900,
+                           hypotheses=[random_hypothesis(rng) for _ in range(4)])
+    gw = random_words(rng, gaps.num_th)
+    gap_beats = []
+    for index in (0, 1, 5, 6, 7, 12, 15):
+        gap_beats += frame(gw[index], index // 4, index % 4)
+    reports["gaps"] = write_case("gaps", gaps, gap_beats, note="tag gaps only")
+
+    # Random small passes
+    for number in range(6):
+        num_hyp = rng.randint(1, 4)
+        sb_size = rng.randint(1, 6)
+        num_tones = rng.randint(1, min(12, 19 * sb_size))
+        setup = model.PassSetup(num_tones=num_tones, num_hyp=num_hyp, sb_size=sb_size,
+                                sigma2=rng.randint(0x200, 0x8000), thresholds=random_thresholds(rng),
+                                hypotheses=[random_hypothesis(rng) for _ in range(num_hyp)])
+        rw = random_words(rng, setup.num_th)
+        stream = clean_beats(setup, rw)
+        if number % 2 == 1 and setup.num_th > 2:
+            skip = rng.randrange(1, setup.num_th)
+            stream = stream[:3 * skip] + frame(rw[skip], 0, 0, length=2, last_at=1) + stream[3 * skip + 3:]
+        reports["random%d" % number] = write_case("random%d" % number, setup, stream,
+                                                  note="random setup %d" % number)
+    return reports
+
+
+def check_invalid(name, writes):
+    cfg = dict(writes)[ADDR_PASS_CFG]
+    setup = model.PassSetup(num_tones=cfg & 0x1FF, num_hyp=(cfg >> 16) & 0xF, sb_size=(cfg >> 24) & 0x1F)
+    if setup.valid():
+        raise ValueError("%s is a valid setup" % name)
+
+
+if __name__ == "__main__":
+    results = build_all()
+    for case, words in sorted(results.items()):
+        cqis = [word & 0xF for word in words[1::4]]
+        print("%-13s %4d words  CQI1 %s" % (case, len(words), cqis[:12]))
