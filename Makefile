@@ -55,12 +55,12 @@ synth:
 	    $(ORFS) clean_synth >/dev/null && $(ORFS) synth)
 
 # ----------------------------------------------------------------------------
-# Floorplan, grid and placement (own scripts)
+# Floorplan, grid, scan flops and placement (own scripts)
 # ----------------------------------------------------------------------------
 
 SETUP = flow/setup.tcl
 
-.PHONY: floorplan pdn place
+.PHONY: floorplan pdn scan-swap place
 floorplan: synth
 	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(SETUP),$(BUILD_DIR)/floorplan.odb,\
 	    NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -log $(BUILD_DIR)/logs/floorplan.log flow/floorplan.tcl)
@@ -69,9 +69,51 @@ pdn: floorplan
 	$(call stage,pdn,$(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(SETUP),$(BUILD_DIR)/pdn.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/pdn.log flow/pdn.tcl)
 
-place: pdn
-	$(call stage,place,$(BUILD_DIR)/pdn.odb flow/place.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/placed.odb,\
+# Flops become scan flops before placement, so the placer sees their size
+scan-swap: pdn
+	$(call stage,scan_swap,$(BUILD_DIR)/pdn.odb flow/scan_swap.tcl $(SETUP),$(BUILD_DIR)/scan_swap.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/scan_swap.log flow/scan_swap.tcl)
+
+place: scan-swap
+	$(call stage,place,$(BUILD_DIR)/scan_swap.odb flow/place.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/placed.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/place.log flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Scan chains, clock tree, routing and final views (own scripts)
+# ----------------------------------------------------------------------------
+
+.PHONY: scan cts route final
+scan: place
+	$(call stage,scan,$(BUILD_DIR)/placed.odb flow/scan_stitch.tcl $(SETUP),$(BUILD_DIR)/scan.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/scan_stitch.log flow/scan_stitch.tcl)
+
+cts: scan
+	$(call stage,cts,$(BUILD_DIR)/scan.odb flow/cts.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/cts.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD_DIR)/cts.odb flow/route.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/route.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/route.log flow/route.tcl)
+
+final: route
+	$(call stage,final,$(BUILD_DIR)/route.odb flow/final.tcl $(SETUP),$(BUILD_DIR)/final.gds,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/final.log flow/final.tcl)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty model is written in a session of its own
+HANDOFF_DIR ?= build/handoff
+export HANDOFF_DIR
+
+.PHONY: handoff
+handoff: final
+	$(call stage,handoff,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/handoff.tcl flow/timing_model.tcl $(SETUP) constraints/*.sdc,$(HANDOFF_DIR)/cqi_engine_fast.lib,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/handoff.log flow/handoff.tcl && \
+	    for corner in slow fast; do \
+	        MODEL_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/logs/timing_model_$$corner.log flow/timing_model.tcl || exit 1; \
+	    done)
 
 # IR feed points for the sign-off configuration, renewed whenever the outline changes
 .PHONY: power-sources
@@ -84,9 +126,12 @@ power-sources: pdn
 
 SIGNOFF_CONFIG = signoff/cqi_engine.toml
 
-.PHONY: bench early check-floorplan reset-check ci
+.PHONY: bench model-test early check-floorplan reset-check ci
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff_bench
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb -j $(NUM_CORES) --out build/signoff_early
@@ -95,9 +140,38 @@ check-floorplan: place
 	FLOORPLAN_DB=$(BUILD_DIR)/floorplan.odb PLACED_DB=$(BUILD_DIR)/placed.odb FLOW_DIR=flow \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
-# The four-state simulation of the reset is not written yet, so this target fails
 reset-check:
-	@echo "reset-check: the four-state reset simulation is missing"
+	sh tests/reset_check/run_reset_check.sh
+
+ci: model-test reset-check bench place early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Project checks on the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-check idle-ratio vt-mix utilization port-skew
+scan-check: final
+	python3 scripts/scan_shift_check.py --netlist $(BUILD_DIR)/final.v \
+	    --chains $(BUILD_DIR)/scan_chains.txt --work $(BUILD_DIR)/scan_check
+
+# These figures have no script yet, so each target fails
+idle-ratio vt-mix utilization port-skew:
+	@echo "$@: the script for this figure is missing"
 	@exit 1
 
-ci: bench place early check-floorplan reset-check
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage is rebuilt as needed, then the sign-off command and each project check run. All of
+# them run even after a failure, and any failure fails the target.
+PROJECT_CHECKS = reset-check scan-check idle-ratio vt-mix utilization port-skew
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff_full || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

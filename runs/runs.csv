@@ -1,0 +1,3 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+synth1,145dc4c,synthesis,,,,,,84634,18830,first full synthesis at 889 ps; LANES = 2 kept
+bench1,9d4fe46,bench,,,,,,,,12 of 12 runs pass; pass_cycles 52804; coverage 99.6/99.1; mutants 86.7/90.0
