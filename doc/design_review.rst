@@ -56,7 +56,7 @@ redesign.
      - S
      - Each reset is synchronized into the other domain, and the receiving detectors load
        during it. Start is a four-phase level handshake, acknowledged once held.
-     - ``test=reset_compute``, ``test=reset_control``, ``test=start_race``; control unit test
+     - ``test=compute_reset``, ``test=control_reset``, ``test=start_races``; control unit test
    * - 7
      - Registers behind a closed clock gate never see a synchronous reset.
      - S
@@ -79,7 +79,7 @@ redesign.
      - Gate-level simulation fills the MI SRAM at random, and an aborted pass leaves sums.
      - S
      - A 228-bit touched vector cleared at capture and by reset; untouched words read as 0.
-     - ``test=abort_then_pass``; sign-off ``gatesim``
+     - ``test=abort``; sign-off ``gatesim``
    * - 11
      - ``ch_tready`` on the ungated root is 150 to 200 ps from the gated ingress registers.
      - M
@@ -140,7 +140,7 @@ covered by a test.
        later or mixed setup.
      - Writes to captured registers wait from the START acknowledge until the capture.
        A control reset cancels a held start.
-     - ``test=backpressure``, ``test=reset_control``
+     - ``test=backpressure``, ``test=control_reset``
    * - 3
      - One missing ``ch_tlast`` discards the rest of the pass and hangs it.
      - A frame of the wrong length is discarded alone. The next correct frame resets the
@@ -155,4 +155,4 @@ covered by a test.
      - A start acknowledged as a compute reset begins is lost without status.
      - A start is acknowledged only once the compute domain holds it, and a request not yet
        held survives the reset.
-     - ``test=start_race``
+     - ``test=start_races``

@@ -253,3 +253,45 @@ Busy                 to ctl_clk   Level, two-flop synchronizer
 Drop and pass counts to ctl_clk   Held stable from the done event, copied on it
 Reset of each domain both         Level, two-flop synchronizer
 ==================== ============ =========================================================
+
+7. Floorplan
+============
+
+The core is sized from the synthesized cell area and the macro area at 54% utilization,
+with an aspect ratio of 1.6. The first synthesis gives 11,105 um2 of cells and 7,725 um2 of
+macros, so the core is 237.2 x 148.2 um inside a 2.16 um margin.
+
+The six macros stand on the south edge of the core, flush with it, in the order of the data
+flow. Their pins are on the left edge on M4, so only R0 and MY are used. Pairs stand back to
+back and share a logic channel between pin edges. The order from west to east is listed
+below. The spare width of the core is shared equally by the west strip, the three channels
+and the east strip, which gives channels of 27.4 um. The floorplan script stops when a
+channel would be narrower than 20 um.
+
+======================== =============== ================================================
+Item                     Orientation     Function
+======================== =============== ================================================
+West strip                               Ingress and its skid buffer
+u_ch0                    MY              Beat 0, pins facing east
+Channel A                                Capture registers of u_ch0 and u_ch1
+u_ch1, u_ch2             R0, MY          Beats 1 and 2, back to back
+Channel B                                Capture registers of u_ch2 and u_fac0
+u_fac0, u_fac1           R0, MY          Factor store, back to back
+Channel C                                Capture registers of u_fac1 and u_mi
+u_mi                     R0              MI store
+East strip                               Quantizer and report egress
+======================== =============== ================================================
+
+Each macro has a 1 um keep-out, and the rows under it and its keep-out are cut. No row
+narrower than 14 um is left beside a macro, because such rows get no taps. The band above the
+macros holds the Gram former above channels A and B, the factor unit above the factor store,
+and the SINR unit, mapper and quantizer toward the east.
+
+The channel stream's pins are on the west edge and the report stream's on the east edge.
+The register port, the clocks and the resets are in the middle third of the north edge, and
+the scan and test pins on the rest of it. Pins are on M4 and M5.
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7
+straps that are the block's supply pins. M8 and M9 belong to the chip. The macros' M4 supply
+pins are joined by M5 straps over each macro. The static IR drop is analysed with feed points
+on the M7 straps at a 20 um pitch, where the chip's M8 straps are assumed to cross.
