@@ -295,3 +295,59 @@ Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, an
 straps that are the block's supply pins. M8 and M9 belong to the chip. The macros' M4 supply
 pins are joined by M5 straps over each macro. The static IR drop is analysed with feed points
 on the M7 straps at a 20 um pitch, where the chip's M8 straps are assumed to cross.
+
+8. Clock structure and power
+============================
+
+The ``clk`` pin is at the middle of the north edge. Six unit clock gates hang near the root:
+the ingress gate inside ``ch_ingress`` and five at the top (``u_cg_gram`` for the Gram former
+and the ring, ``u_cg_factor`` for the factor unit and store, ``u_cg_sinr``, ``u_cg_mapper``
+for the mapper and MI store, and ``u_cg_quant`` for the quantizer and egress). Registers
+below them are gated again by clock gates that synthesis infers from register enables (135 in
+the first synthesis). Each gate's test enable is ``scan_en``, and every unit gate is forced
+open while its domain is in reset.
+
+The SRAM clock pins hang on the register tree after the tree is built, on a branch about
+60 ps earlier than the registers that drive them, so that the macros' 50 ps hold on their
+inputs is met by skew and not by buffers. The read paths gain those 60 ps and the short input
+setup paths pay them. The port registers of each stream sit on one branch, so that they
+arrive within 5% of the period of their mean. The ``ctl_clk`` tree serves only the register
+port and the receiving side of the crossings.
+
+Standard-cell power while idle must stay within 14% of full load at TT, 0.7 V, 25 C, with
+the workload's activity. Between passes every unit gate is closed. Timing is closed first
+with LVT and SLVT cells where needed. Cells are then moved to RVT by slack until at least 35%
+of cells are RVT and at most 25% SLVT, with setup and hold held at every corner.
+
+9. Verification
+===============
+
+The reference model (model/cqi_model.py) is the executable form of section 3 and gives
+the expected report words. tests/test_model.py holds the model to floating-point MMSE within
+the Mitchell bound on well-conditioned channels, and checks the case of design review
+finding 1.
+
+Each unit has a self-checking bench under tests/unit/ that compares its outputs bit-exactly
+with the model. The top-level bench, tb/cqi_engine_tb.sv, is written from this specification
+and the interface specification. It compares every report word with the model in twelve runs,
+listed below.
+
+================= ===========================================================================
+Run               Content
+================= ===========================================================================
+workload          273 tones x 12 hypotheses at full rate, then idle; gives ``pass_cycles``
+compute_reset     Compute reset alone during a pass and around a start
+control_reset     Control reset alone during a pass, with a held start and a held write
+backpressure      Start held during report backpressure, captured-register writes withheld
+setup_writes      Writes to captured registers during a pass
+framing           Misplaced ``ch_tlast``, tags out of range and order, void entries
+small_setups      One TH, one hypothesis, odd sizes, 19 subbands
+abort             Compute reset in mid-pass then a full pass, CTRL.ABORT cases
+ranks             Every rank and codeword split, design review finding 1, invalid setups
+gate_wake         Pauses long enough for the ingress clock gate to close
+start_races       Start writes around a minimum compute or control reset pulse
+random            Random small passes, gaps, backpressure and register traffic
+================= ===========================================================================
+
+The four-state reset check (tests/reset_check/) simulates the RTL in Icarus Verilog and
+fails when a control output is unknown after both resets.
