@@ -1208,9 +1208,10 @@ module cqi_engine_tb;
     run_pass(D, 0, 0);
   endtask
 
-  // One hypothesis and odd sizes
+  // One hypothesis and odd sizes, then sums on a CQI threshold and one below it
   task automatic test_small_setups();
-    string names [6] = '{"single", "one_hyp", "odd", "max_sb", "wide_sb", "ignored_hyp"};
+    string names [10] = '{"single", "one_hyp", "odd", "max_sb", "wide_sb", "ignored_hyp",
+                          "knife_at", "knife_below", "knife_deep_at", "knife_deep_below"};
     power_up();
     foreach (names[i]) begin
       load(A, names[i]);

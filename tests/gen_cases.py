@@ -470,7 +470,140 @@ def build_all():
             stream = stream[:3 * skip] + frame(rw[skip], 0, 0, length=2, last_at=1) + stream[3 * skip + 3:]
         reports["random%d" % number] = write_case("random%d" % number, setup, stream,
                                                   note="random setup %d" % number)
+
+    build_knife(reports)
     return reports
+
+
+# ============================================================================
+# Knife-edge cases
+# ============================================================================
+
+def flt18_truncated(value):
+    """flt18 without its rounding step."""
+    if value <= 0:
+        return 0, 0
+    shift = max(0, model.bitlen(value) - 18)
+    return value >> shift, shift
+
+
+def codeword_sums(word, hyp, sigma2, factor_flt=None, flip_reciprocal=None):
+    """MI sums of one TH, optionally with another flt18 in the factor loop or one
+    pivot reciprocal's LSB inverted."""
+    channel = model.unpack_channel(word)
+    diag, off, shift = model.gram(channel, hyp, sigma2)
+    saved = model.flt18
+    if factor_flt is not None:
+        model.flt18 = factor_flt
+    try:
+        lower, recips = model.ldl(diag, off, shift)
+    finally:
+        model.flt18 = saved
+    if flip_reciprocal is not None:
+        recips = list(recips)
+        exponent, mantissa = recips[flip_reciprocal]
+        recips[flip_reciprocal] = (exponent, mantissa ^ 1)
+    t_values = model.layer_t(lower, recips, hyp, sigma2)
+    return model.codeword_mi(t_values, hyp)
+
+
+def knife_channel(rng, hyp, sigma2, probes, side=None):
+    """Nearly collinear channel whose MI sums move under every probe.
+
+    A probe (codeword, variant) is met when the sum of that codeword (or of
+    either, for None) changes under the variant. With a side, each sum must also
+    be a multiple of its layer count ("at") or one short of one ("below")."""
+    for _ in range(20000):
+        scale = rng.uniform(200.0, 1200.0)
+        word = model.pack_channel(collinear_channel(rng, scale, rng.choice((1.0, 3.0, 10.0, 30.0))))
+        sums = codeword_sums(word, hyp, sigma2)
+        if side is not None:
+            wanted = [0 if side == "at" else layers - 1 for layers in (hyp.n1, hyp.n2)]
+            if any(layers and total % layers != rest
+                   for total, layers, rest in zip(sums, (hyp.n1, hyp.n2), wanted)):
+                continue
+        met = True
+        for codeword, variant in probes:
+            moved = codeword_sums(word, hyp, sigma2, **variant)
+            changed = moved != sums if codeword is None else moved[codeword] != sums[codeword]
+            met = met and changed
+        if met:
+            return word
+    raise ValueError("no knife-edge channel found")
+
+
+def knife_thresholds(edges):
+    """Sorted edges, then the top value for the unused thresholds."""
+    values = sorted(set(edges))
+    if len(values) > 15 or values[-1] > 0xFFFF:
+        raise ValueError("%d knife edges do not fit the thresholds" % len(values))
+    return tuple(values + [0xFFFF] * (15 - len(values)))
+
+
+def knife_edges(sums, hyps, side):
+    """Threshold of each codeword sum: T x layers equals it ("at") or exceeds it by one ("below")."""
+    edges = []
+    for pair, hyp in zip(sums, hyps):
+        for total, layers in zip(pair, (hyp.n1, hyp.n2)):
+            if layers:
+                edges.append((total + (0 if side == "at" else 1)) // layers)
+    return edges
+
+
+def check_knife(setup, words, side):
+    """Every codeword sum of the pass must sit on its edge, so that one LSB moves its CQI."""
+    for h in range(setup.num_hyp):
+        hyp = setup.hypotheses[h]
+        totals = [0, 0]
+        for tone in range(setup.num_tones):
+            cw1, cw2 = codeword_sums(words[tone * setup.num_hyp + h], hyp, setup.sigma2)
+            totals[0] += cw1
+            totals[1] += cw2
+        for total, layers in zip(totals, (hyp.n1, hyp.n2)):
+            if layers == 0:
+                continue
+            count = setup.num_tones * layers
+            cqi = model.quantize(total, count, setup.thresholds)
+            moved = total - 1 if side == "at" else total + 1
+            if model.quantize(moved, count, setup.thresholds) == cqi:
+                raise ValueError("hypothesis %d sum %d is not on its edge (%s)" % (h, total, side))
+
+
+def write_knife(reports, name, hyps, words, sigma2, side, note):
+    sums = [codeword_sums(word, hyp, sigma2) for word, hyp in zip(words, hyps)]
+    setup = model.PassSetup(num_tones=1, num_hyp=len(hyps), sb_size=1, sigma2=sigma2,
+                            thresholds=knife_thresholds(knife_edges(sums, hyps, side)), hypotheses=hyps)
+    check_knife(setup, words, side)
+    reports[name] = write_case(name, setup, clean_beats(setup, words), note=note)
+
+
+def build_knife(reports):
+    """One TH a hypothesis, every codeword sum on a threshold or one below it."""
+    rng = random.Random(20261221)
+    sigma2 = 0x1000
+    truncated = {"factor_flt": flt18_truncated}
+
+    # Rank 2, one layer a codeword: the same stream serves both sides
+    hyps = [model.Hypothesis(rank=2, n1=1, perm=perm, mod1=3, mod2=rng.randint(1, 3))
+            for perm in ((0, 1, 2, 3), (1, 0, 2, 3), (2, 3, 0, 1), (3, 2, 1, 0), (1, 3, 0, 2), (2, 0, 3, 1),
+                         (3, 1, 2, 0))]
+    probes = [(0, truncated), (1, {"flip_reciprocal": 0})]
+    words = [knife_channel(rng, hyp, sigma2, probes) for hyp in hyps]
+    write_knife(reports, "knife_at", hyps, words, sigma2, "at", "rank 2, every codeword sum on a threshold")
+    write_knife(reports, "knife_below", hyps, words, sigma2, "below",
+                "rank 2, every codeword sum one below a threshold")
+
+    # Ranks 3 and 4: each side has its own stream, with sums of the right residue
+    splits = ((3, 1), (3, 2), (3, 3), (4, 1), (4, 2), (4, 3), (4, 4))
+    hyps = []
+    for rank, n1 in splits:
+        perm = [0, 1, 2, 3]
+        rng.shuffle(perm)
+        hyps.append(model.Hypothesis(rank=rank, n1=n1, perm=perm, mod1=3, mod2=3))
+    for side in ("at", "below"):
+        words = [knife_channel(rng, hyp, sigma2, [(None, truncated)], side) for hyp in hyps]
+        write_knife(reports, "knife_deep_%s" % side, hyps, words, sigma2, side,
+                    "ranks 3 and 4, every codeword sum %s a threshold" % ("on" if side == "at" else "one below"))
 
 
 def check_invalid(name, writes):
@@ -484,4 +617,4 @@ if __name__ == "__main__":
     results = build_all()
     for case, words in sorted(results.items()):
         cqis = [word & 0xF for word in words[1::4]]
-        print("%-13s %4d words  CQI1 %s" % (case, len(words), cqis[:12]))
+        print("%-16s %4d words  CQI1 %s" % (case, len(words), cqis[:12]))
