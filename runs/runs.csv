@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 synth1,145dc4c,synthesis,,,,,,84634,18830,first full synthesis at 889 ps; LANES = 2 kept
 bench1,9d4fe46,bench,,,,,,,,12 of 12 runs pass; pass_cycles 52804; coverage 99.6/99.1; mutants 86.7/90.0
 place1,26454d7,placement,-31.3,-1476.1,-16.4,,,89082,19590,ideal clocks; no scan flops; scan_en unbuffered
+bench2,a17b903,bench,,,,,,,,mutants 28/30 and 18/20 (default seed); 27/30 and 16/20 (seed 2)

@@ -17,7 +17,7 @@ sign-off run are open. The table below gives the targets against the measured re
 | Throughput, 273 tones x 12 hypotheses | at most 52,875 cycles | 52,804 cycles | bench1 |
 | Bench runs bit-exact with the model | 12 of 12 | 12 of 12 | bench1 |
 | Line and branch coverage | 90% each | 99.6%, 99.1% | bench1 |
-| Mutants caught | 85% all, 70% control | 86.7%, 90.0% | bench1 |
+| Mutants caught | 85% all, 70% control | 93.3%, 90.0% | bench2 |
 | Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,634 | synth1 |
 | Setup at SS, placed, 0.889 ns | WNS no worse than -45 ps | see runs/runs.csv | place1 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
