@@ -60,7 +60,7 @@ synth:
 
 SETUP = flow/setup.tcl
 
-.PHONY: floorplan pdn scan-swap place
+.PHONY: floorplan pdn scan-swap gplace place
 floorplan: synth
 	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(SETUP),$(BUILD_DIR)/floorplan.odb,\
 	    NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -log $(BUILD_DIR)/logs/floorplan.log flow/floorplan.tcl)
@@ -74,8 +74,12 @@ scan-swap: pdn
 	$(call stage,scan_swap,$(BUILD_DIR)/pdn.odb flow/scan_swap.tcl $(SETUP),$(BUILD_DIR)/scan_swap.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/scan_swap.log flow/scan_swap.tcl)
 
-place: scan-swap
-	$(call stage,place,$(BUILD_DIR)/scan_swap.odb flow/place.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/placed.odb,\
+gplace: scan-swap
+	$(call stage,gplace,$(BUILD_DIR)/scan_swap.odb flow/gplace.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/gplaced.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/gplace.log flow/gplace.tcl)
+
+place: gplace
+	$(call stage,place,$(BUILD_DIR)/gplaced.odb flow/place.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/placed.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/place.log flow/place.tcl)
 
 # ----------------------------------------------------------------------------
@@ -133,17 +137,18 @@ bench:
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.odb -j $(NUM_CORES) --out build/signoff_early
+# CI stops at global placement, so these read the globally placed database
+early: gplace
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/gplaced.odb -j $(NUM_CORES) --out build/signoff_early
 
-check-floorplan: place
-	FLOORPLAN_DB=$(BUILD_DIR)/floorplan.odb PLACED_DB=$(BUILD_DIR)/placed.odb FLOW_DIR=flow \
+check-floorplan: gplace
+	FLOORPLAN_DB=$(BUILD_DIR)/floorplan.odb PLACED_DB=$(BUILD_DIR)/gplaced.odb FLOW_DIR=flow \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 reset-check:
 	sh tests/reset_check/run_reset_check.sh
 
-ci: model-test reset-check bench place early check-floorplan
+ci: model-test reset-check bench gplace early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layout
@@ -154,8 +159,15 @@ scan-check: final
 	python3 scripts/scan_shift_check.py --netlist $(BUILD_DIR)/final.v \
 	    --chains $(BUILD_DIR)/scan_chains.txt --work $(BUILD_DIR)/scan_check
 
+idle-ratio: final
+	python3 scripts/idle_ratio.py $(BUILD_DIR)/final.v --db $(BUILD_DIR)/final.odb \
+	    --work $(BUILD_DIR)/idle_ratio --threads $(NUM_CORES)
+
+vt-mix: final
+	python3 scripts/vt_mix.py $(BUILD_DIR)/final.odb --work $(BUILD_DIR)/vt_mix
+
 # These figures have no script yet, so each target fails
-idle-ratio vt-mix utilization port-skew:
+utilization port-skew:
 	@echo "$@: the script for this figure is missing"
 	@exit 1
 

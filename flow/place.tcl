@@ -1,31 +1,15 @@
 # ----------------------------------------------------------------------------
 # place.tcl
-# Timing-driven placement and repair
+# Timing repair of the placed design
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
 read_views
 read_corners {slow SS fast FF}
-read_db $build/pdn.odb
+read_db $build/gplaced.odb
 read_sdc constraints/func.sdc
 set_wire_models
-
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-buffer_ports -inputs -outputs
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-
-estimate_parasitics -placement
-repair_design
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
