@@ -14,6 +14,38 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Clock gates with a constant enable
+# ----------------------------------------------------------------------------
+
+# Synthesis can leave an inferred gate whose enable has folded to a tie-high cell. OpenSTA passes
+# no edge through such a gate, so its registers would go untimed in the flow. Its loads are moved
+# to the gate's own clock and the gate is removed, which keeps the function.
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [[$inst findITerm ENA] getNet]
+    set tied 0
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {!$tied} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $clock_net
+        }
+    }
+    puts "clock gate [$inst getName] has a tied enable: bypassed"
+    odb::dbInst_destroy $inst
+    incr bypassed
+}
+puts "clock gates bypassed: $bypassed"
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
