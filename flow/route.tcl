@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Global and detailed routing on M1 to M7, fill
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_views
+read_corners {slow SS fast FF}
+read_db $build/cts.odb
+
+# As at the clock tree, scan_en and test_mode stay free so that shift paths keep their hold repair
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_wire_models
+
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M8 and M9 belong to the chip grid. The clock stays on M4 and above, off the pin layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# global_route stops with an error while any overflow remains, so reaching here means none
+puts "global route overflow: 0"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF carries no antenna rules and no diode cell, so any violation stops the
+# flow rather than being repaired
+set antenna_violations [check_antennas -report_file $build/reports/antenna_grt.rpt]
+puts "antenna violations after global route: $antenna_violations"
+if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations and no diode cell to repair them"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The layers come from set_routing_layers; detailed_route no longer takes its own
+detailed_route \
+    -output_drc $build/reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+set markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+    set report [open $build/reports/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type*" $line]} { incr markers }
+    }
+    close $report
+}
+puts "detailed route violations: $markers"
+
+set antenna_violations [check_antennas -report_file $build/reports/antenna_drt.rpt]
+puts "antenna violations after detailed route: $antenna_violations"
+if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after detailed route"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to the wires
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $build/route.odb
+
+if {$markers > 0} {
+    error "$markers routing violations remain, see $build/reports/route_drc.rpt"
+}
