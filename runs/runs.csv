@@ -3,3 +3,4 @@ synth1,145dc4c,synthesis,,,,,,84634,18830,first full synthesis at 889 ps; LANES 
 bench1,9d4fe46,bench,,,,,,,,12 of 12 runs pass; pass_cycles 52804; coverage 99.6/99.1; mutants 86.7/90.0
 place1,26454d7,placement,-31.3,-1476.1,-16.4,,,89082,19590,ideal clocks; no scan flops; scan_en unbuffered
 bench2,a17b903,bench,,,,,,,,mutants 28/30 and 18/20 (default seed); 27/30 and 16/20 (seed 2)
+place2,0d48093,placement (scan),-39.5,-2412.2,-12.3,,,,20639,ideal clocks; SDFH scan flops; ABC ripple carries on the worst paths

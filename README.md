@@ -9,8 +9,9 @@ wideband CQI per codeword with subband and spatial differentials. It is one flat
 
 ![Placed layout](runs/placed.png)
 
-**Status: not signed off.** The design is placed. Clock tree, routing, GDS and the whole
-sign-off run are open. The table below gives the targets against the measured results.
+**Status: not signed off.** The design is placed with scan flip-flops at the real clock.
+The clock tree, routing, GDS and the whole sign-off run are open. The table below gives the
+targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -19,14 +20,15 @@ sign-off run are open. The table below gives the targets against the measured re
 | Line and branch coverage | 90% each | 99.6%, 99.1% | bench1 |
 | Mutants caught | 85% all, 70% control | 93.3%, 90.0% | bench2 |
 | Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,634 | synth1 |
-| Setup at SS, placed, 0.889 ns | WNS no worse than -45 ps | see runs/runs.csv | place1 |
+| Setup at SS, placed with scan, 0.889 ns | WNS no worse than -45 ps | -39.5 ps | place2 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
 | Static IR drop per rail | 3% | not run | |
-| Idle power over full load, TT | at most 14% | not run | |
-| Vt mix | RVT at least 35%, SLVT at most 25% | not run | |
+| Idle power over full load, TT | at most 14% | 3.41% at placement, no clock tree (estimate) | place1 |
+| Vt mix | RVT at least 35%, SLVT at most 25% | 64.9% RVT, 8.9% SLVT at placement | place1 |
 | DRC and LVS | clean | not run | |
 
-Figures come from commit `9d4fe46` and later. runs/runs.csv gives each run with its commit.
+runs/runs.csv gives each run with the commit it was made from. Figures that rest on the SRAM
+macros use their typical-only Liberty and are estimates.
 
 ## Layout of the repository
 
