@@ -58,7 +58,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/cqi_engine.toml --only lock,design,bench,coverage,mutants`, the
-model test, the four-state reset check, the flow through placement, `signoff run --early` on
-the placed database, and the floorplan check. `make signoff` rebuilds every stage from a clean
+It runs the model test, the four-state reset check,
+`signoff run signoff/cqi_engine.toml --only lock,design,bench,coverage,mutants`, the flow
+through global placement, `signoff run --early` on the globally placed database, and the
+floorplan check. `make signoff` rebuilds every stage from a clean
 checkout and runs the whole sign-off. Thread counts are pinned by `NUM_CORES` (default 4).
