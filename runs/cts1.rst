@@ -1,0 +1,35 @@
+=================================================
+cts1: first clock tree on the scan-placed design
+=================================================
+
+The database of place2 was stitched into 16 scan chains and given its clock tree by
+flow/cts.tcl (commit 84e9851) on eight threads: the six unit gates moved beside the ``clk``
+pin, the SRAM clock pins taken off before the tree and hung on early taps after it, then
+setup and hold repair at SS and FF.
+
+::
+
+    scan_stitch rc=0 seconds=41
+    SRAM clock pins disconnected: 6
+    [INFO RSZ-0094] Found 1921 endpoints with setup violations.
+    0* | ... | -373.000 | -12744.6 | -37863.6 | 1921 | u_ingress.u_cg_ingress.u_icg/ENA
+    final | 4 | 1767 | 228 | 23 | 324 | +0.2% | -244.723 | -3768.6 | -17979.9 | 1247 | u_regs.reg_rdata\[28\]$_SDFF_PP0_/SI
+    [INFO RSZ-0046] Found 7449 endpoints with hold violations.
+    0 | 0 | 0 | 0 | +0.0% | -121.927 | -53578.855 | u_pass.u_setup_capture.q[275]$_DFFE_PP_/SI
+
+Two causes stand out. The unit clock gates beside the pin see the clock about one tree
+insertion delay before the registers that compute their enables, so each enable path loses
+that delay, and the ingress gate's enable missed by 373 ps before repair. The plan's short
+idle branch therefore costs the enable paths the whole insertion delay. The next tree puts
+each unit gate at the first branch level of its unit, so that the loss is only the
+remaining depth, and the idle ratio (3.4% before the tree) shows what that costs.
+
+The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair. The
+scan-in pins are then also timed for setup at the functional period, and chains stitched
+by location alone join neighbours under different clock gates and, as the worst endpoint
+shows, far-apart flip-flops. The setup misses at ``SI`` pins are not functional paths. The
+next stitch orders each chain by clock gate, and the functional setup repair runs with
+``scan_en`` held at 0, leaving shift paths to hold repair and the ``shift`` mode.
+
+The run was stopped by the end of the session before routing. Hold repair, routing and
+the final views have not run on this database.
