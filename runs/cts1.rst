@@ -31,5 +31,5 @@ shows, far-apart flip-flops. The setup misses at ``SI`` pins are not functional 
 next stitch orders each chain by clock gate, and the functional setup repair runs with
 ``scan_en`` held at 0, leaving shift paths to hold repair and the ``shift`` mode.
 
-The run was stopped by the end of the session before routing. Hold repair, routing and
-the final views have not run on this database.
+When this record was written, hold repair was still running. Routing and the final views
+have not run on this database.
