@@ -115,6 +115,35 @@ closes. For k from 0 to 3, with A the scaled Gram matrix as it is updated:
 The diagonal update uses |A[k+1][k]|^2, which is known before the reciprocal. On the way
 to the next pivot only one real multiply then follows the reciprocal.
 
+3.4.1 Factor loop schedule
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The factor unit admits a TH once every 16 cycles. Its four column steps start 15 cycles
+apart, so at any time four TH are in the loop, one in each column step. The recirculation
+that carries a pivot to the next one takes the 15 cycles listed below, return path and
+registers included. Cycles count from the start of a step.
+
+======= ==============================================================
+Cycle   Operation
+======= ==============================================================
+0       Pivot floor at 1, leading one
+1       Normalization
+2       Seed table
+3 to 4  Product of the mantissa and the seed
+5       Correction 2 - m y0
+6 to 7  Product of the seed and the correction
+8       Rounding to y1
+9 to 10 Product of the squared magnitude and y1
+11      Shift by 10 + e - x
+12      Rounding
+13      Subtraction and saturation
+14      Return to the pivot register
+======= ==============================================================
+
+The column scaling and the trailing updates run on the two complex lanes off this path and
+use 40 of the 128 multiplier slots of a frame. A TH takes 56 cycles from admission to its
+write into the factor store.
+
 3.5 SINR
 --------
 
