@@ -134,3 +134,13 @@ reason = "setup registers are held by the setup lock and captured in one clk cyc
 scheme = "qualified"
 from   = ["u_pass.done_drop_count", "u_pass.pass_count"]
 reason = "pass figures are held after a pass and loaded in ctl_clk qualified by the synchronized done toggle"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The busy window of the full-rate workload, as the bench prints it
+[power]
+workload = "test=workload"
+from_ns  = "busy_start_ns"
+to_ns    = "busy_end_ns"
