@@ -31,5 +31,33 @@ shows, far-apart flip-flops. The setup misses at ``SI`` pins are not functional 
 next stitch orders each chain by clock gate, and the functional setup repair runs with
 ``scan_en`` held at 0, leaving shift paths to hold repair and the ``shift`` mode.
 
-When this record was written, hold repair was still running. Routing and the final views
-have not run on this database.
+Hold repair then closed the fast corner to -12.4 ps with 12,581 hold buffers, most of them
+on scan paths, which took utilization from 59% to 64%. The stage took 42 minutes.
+
+::
+
+    final | 0 | 12581 | 0 | +4.2% | -14.356 | -27.281 | u_ingress.wake$_SDFF_PP0_/SI
+    hold buffers on SRAM inputs: 133
+    worst slack max -244.7
+    worst slack min -12.4
+    tns max -19645.7
+    Design area 22503 um^2 64% utilization.
+
+The SRAM taps lead the registers that drive each macro by the amounts below. Five macros
+reach the planned 60 ps at FF and need no hold buffers. ``u_fac1`` found no tap earlier
+than its own register branch, and its inputs took all 133 SRAM hold buffers.
+
+============ ============= ============= ===============
+Macro        Lead at FF    Lead at SS    Register latency at FF
+============ ============= ============= ===============
+u_ch0        69.6 ps       136.5 ps      275.0 ps
+u_ch1        63.6 ps       131.0 ps      274.8 ps
+u_ch2        65.8 ps       152.5 ps      274.8 ps
+u_fac0       83.2 ps       136.0 ps      270.7 ps
+u_fac1       3.1 ps        40.9 ps       282.0 ps
+u_mi         66.0 ps       117.1 ps      288.1 ps
+============ ============= ============= ===============
+
+Routing was started on this database. The scan-ordering and gate-placement fixes above come
+before the next clock tree, since the hold buffers on scan paths and the enable losses are
+set by them.
