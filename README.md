@@ -10,7 +10,7 @@ wideband CQI per codeword with subband and spatial differentials. It is one flat
 ![Placed layout](runs/placed.png)
 
 **Status: not signed off.** The design is placed with scan flip-flops at the real clock.
-The clock tree, routing, GDS and the whole sign-off run are open. The table below gives the
+A first clock tree has been built. Routing, GDS and the whole sign-off run are open. The table below gives the
 targets against the measured results.
 
 | Target | Limit | Measured | Run |
@@ -21,6 +21,7 @@ targets against the measured results.
 | Mutants caught | 85% all, 70% control | 93.3%, 90.0% | bench2 |
 | Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,634 | synth1 |
 | Setup at SS, placed with scan, 0.889 ns | WNS no worse than -45 ps | -39.5 ps | place2 |
+| Setup and hold after the clock tree | 0 | -244.7 ps setup (scan-in pin), -12.4 ps hold | cts1 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
 | Static IR drop per rail | 3% | not run | |
 | Idle power over full load, TT | at most 14% | 3.41% at placement, no clock tree (estimate) | place1 |
