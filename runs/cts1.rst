@@ -24,12 +24,16 @@ idle branch therefore costs the enable paths the whole insertion delay. The next
 each unit gate at the first branch level of its unit, so that the loss is only the
 remaining depth, and the idle ratio (3.4% before the tree) shows what that costs.
 
-The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair. The
-scan-in pins are then also timed for setup at the functional period, and chains stitched
-by location alone join neighbours under different clock gates and, as the worst endpoint
-shows, far-apart flip-flops. The setup misses at ``SI`` pins are not functional paths. The
-next stitch orders each chain by clock gate, and the functional setup repair runs with
-``scan_en`` held at 0, leaving shift paths to hold repair and the ``shift`` mode.
+The flow's constraints leave ``scan_en`` free, so that shift paths get hold repair, and so
+scan paths are timed in the flow too. The worst setup endpoint is the first flip-flop of the
+``ctl_clk`` chain (``u_regs.reg_rdata[28]``), fed from ``scan_in[8]``. The ``func`` input
+delay of the scan inputs is given against both clocks, so this ``ctl_clk`` endpoint is held
+to the 889 ps bound of a ``clk`` to ``ctl_clk`` crossing, and the scan pins, placed before
+anything connects to them, sit far from their chains on the north edge. This is not a
+functional path. The next run gives each scan port the clock of its own chain and places the
+scan pins beside their chain ends. Chains stitched by location alone also join neighbours
+under different clock gates, which sets most of the hold buffers below. The next stitch
+orders each chain by clock gate.
 
 Hold repair then closed the fast corner to -12.4 ps with 12,581 hold buffers, most of them
 on scan paths, which took utilization from 59% to 64%. The stage took 42 minutes.
