@@ -41,6 +41,11 @@ export SYNTH_ARGS     = -noabc
 
 export SYNTH_HIERARCHICAL = 0
 
+# ABC maps each arithmetic operator on its own, so that its area recovery cannot turn the
+# prefix adders back into ripple chains. The flow links the netlist flat all the same.
+export SYNTH_WRAPPED_OPERATORS = 1
+export OPENROAD_HIERARCHICAL   = 1
+
 # Own script: ORFS synthesis with inferred clock gates ahead of flop mapping
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 

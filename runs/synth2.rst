@@ -30,5 +30,6 @@ Wrapped operators    84,404           -57.5 ps         -12,894 ps
     Design area 20944 um^2 59% utilization.
 
 The total negative slack falls by a factor of seven for 1.8% more area, and synthesis takes
-15 minutes in place of 10. The setting joins the flow once the CI chain has passed with it
-from a clean clone.
+15 minutes in place of 10. The CI chain then ran with the setting from a clean clone with an
+empty HOME (ci2): it passed in 67 minutes and gave the same global-placement figures, so the
+setting is now part of the flow.

@@ -19,7 +19,7 @@ targets against the measured results.
 | Bench runs bit-exact with the model | 12 of 12 | 12 of 12 | bench1 |
 | Line and branch coverage | 90% each | 99.6%, 99.1% | bench1 |
 | Mutants caught | 85% all, 70% control | 93.3%, 90.0% | bench2 |
-| Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,634 | synth1 |
+| Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,404 | synth2 |
 | Setup at SS, placed with scan, 0.889 ns | WNS no worse than -45 ps | -39.5 ps | place2 |
 | Setup and hold after the clock tree | 0 | -244.7 ps setup (scan-in pin), -12.4 ps hold | cts1 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
