@@ -7,4 +7,4 @@ place2,0d48093,placement (scan),-39.5,-2412.2,-12.3,,,,20639,ideal clocks; SDFH 
 cts1,84e9851,clock tree,-244.7,-19645.7,-12.4,,,,22503,worst setup at a scan-in pin; 12581 hold buffers; unit gates at the root
 ci1,b7442ba,CI from a clean clone (global placement),-115.8,-89543.5,,,,,,bash .ci/run with empty HOME: rc=0 in 51 min; bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
 synth2,efe3d8f,global placement (wrapped operators),-57.5,-12894.3,,,,84404,20944,experiment: SYNTH_WRAPPED_OPERATORS = 1; before timing repair
-ci2,f78ace5+config,CI from a clean clone (global placement; wrapped operators),-57.5,-12894.3,,,,84404,,bash .ci/run with empty HOME: rc=0 in 67 min; bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
+ci2,5a40ec1,CI from a clean clone (global placement; wrapped operators),-57.5,-12894.3,,,,84404,,bash .ci/run with empty HOME: rc=0 in 67 min; bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
