@@ -18,11 +18,17 @@ source constraints/cqi_engine.sdc
 # ----------------------------------------------------------------------------
 
 # The scan ports carry no data in mission mode. They are timed at half the compute period each way,
-# which the short chain ends meet, so they need no exception. Chains run on either clock.
-foreach clock {clk ctl_clk} {
+# which the short chain ends meet, so they need no exception.
+# Chain 15 runs on ctl_clk and chains 0 to 14 on clk (flow/scan_stitch.tcl), so each port pair is
+# timed against the clock of its own chain.
+set scan_chain_clocks {}
+for {set index 0} {$index < 16} {incr index} {
+    dict set scan_chain_clocks $index [expr {$index == 15 ? "ctl_clk" : "clk"}]
+}
+dict for {index clock} $scan_chain_clocks {
     set outside [at_mean_arrival $clock]
-    set_input_delay  {*}$outside -max 444 -add_delay [get_ports {scan_in[*]}]
-    set_input_delay  {*}$outside -min 0   -add_delay [get_ports {scan_in[*]}]
-    set_output_delay {*}$outside -max 444 -add_delay [get_ports {scan_out[*]}]
-    set_output_delay {*}$outside -min 0   -add_delay [get_ports {scan_out[*]}]
+    set_input_delay  {*}$outside -max 444 [get_ports [format {scan_in[%d]} $index]]
+    set_input_delay  {*}$outside -min 0 [get_ports [format {scan_in[%d]} $index]]
+    set_output_delay {*}$outside -max 444 [get_ports [format {scan_out[%d]} $index]]
+    set_output_delay {*}$outside -min 0 [get_ports [format {scan_out[%d]} $index]]
 }

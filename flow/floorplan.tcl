@@ -162,16 +162,29 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pins
 # ----------------------------------------------------------------------------
 
+# Scan chain 15 is the ctl_clk chain (flow/scan_stitch.tcl), whose flops lie with the register
+# port in the middle of the north edge. Chains 0 to 14 are stitched in strips from west to east,
+# each starting and ending at the north edge, so their port pairs stand over their strips.
+set scan_chains 16
+set ctl_chain   15
 set west_pins  [get_ports {ch_*}]
 set east_pins  [get_ports {rpt_*}]
-set north_mid  [get_ports {reg_* clk ctl_clk rst_n ctl_rst_n}]
-set north_rest [get_ports {scan_* test_mode}]
+set north_mid  [get_ports [list reg_* clk ctl_clk rst_n ctl_rst_n \
+                    "scan_in\[$ctl_chain\]" "scan_out\[$ctl_chain\]"]]
+set north_rest [get_ports {test_mode scan_en}]
 
 set third [expr {$die_width / 3}]
 set_io_pin_constraint -pin_names $west_pins  -region left:*
 set_io_pin_constraint -pin_names $east_pins  -region right:*
 set_io_pin_constraint -pin_names $north_mid  -region top:[format %.2f-%.2f $third [expr {2 * $third}]]
 set_io_pin_constraint -pin_names $north_rest -region top:*
+
+set strip [expr {$die_width / ($scan_chains - 1)}]
+for {set index 0} {$index < $scan_chains - 1} {incr index} {
+    set centre [expr {($index + 0.5) * $strip}]
+    set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$index\]" "scan_out\[$index\]"]] \
+        -region top:[format %.2f-%.2f [expr {$centre - 4.0}] [expr {$centre + 4.0}]]
+}
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
