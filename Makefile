@@ -86,17 +86,22 @@ place: gplace
 # Scan chains, clock tree, routing and final views (own scripts)
 # ----------------------------------------------------------------------------
 
-.PHONY: scan cts route final
-scan: place
-	$(call stage,scan,$(BUILD_DIR)/placed.odb flow/scan_stitch.tcl $(SETUP),$(BUILD_DIR)/scan.odb,\
-	    $(OPENROAD) -log $(BUILD_DIR)/logs/scan_stitch.log flow/scan_stitch.tcl)
-
-cts: scan
-	$(call stage,cts,$(BUILD_DIR)/scan.odb flow/cts.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/cts.odb,\
+.PHONY: cts scan repair route final
+# The chains are stitched on the built tree, so that neighbours in a chain share a clock leaf
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/placed.odb flow/cts.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/cts.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl)
 
-route: cts
-	$(call stage,route,$(BUILD_DIR)/cts.odb flow/route.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/route.odb,\
+scan: cts
+	$(call stage,scan,$(BUILD_DIR)/cts.odb flow/scan_stitch.tcl $(SETUP),$(BUILD_DIR)/scan.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/scan_stitch.log flow/scan_stitch.tcl)
+
+repair: scan
+	$(call stage,repair,$(BUILD_DIR)/scan.odb flow/repair.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/repaired.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/repair.log flow/repair.tcl)
+
+route: repair
+	$(call stage,route,$(BUILD_DIR)/repaired.odb flow/route.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/route.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/route.log flow/route.tcl)
 
 final: route

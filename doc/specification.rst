@@ -317,8 +317,11 @@ macros holds the Gram former above channels A and B, the factor unit above the f
 and the SINR unit, mapper and quantizer toward the east.
 
 The channel stream's pins are on the west edge and the report stream's on the east edge.
-The register port, the clocks and the resets are in the middle third of the north edge, and
-the scan and test pins on the rest of it. Pins are on M4 and M5.
+The register port, the clocks, the resets and the ports of scan chain 15 (the ``ctl_clk``
+chain) are in the middle third of the north edge. The ports of chains 0 to 14 stand in pairs
+on the north edge, each pair within 4 um of the centre of its fifteenth of the width, over
+the strip that its chain covers. ``scan_en`` and ``test_mode`` are on the rest of the north
+edge. Pins are on M4 and M5.
 
 Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7
 straps that are the block's supply pins. M8 and M9 belong to the chip. The macros' M4 supply
@@ -328,20 +331,31 @@ on the M7 straps at a 20 um pitch, where the chip's M8 straps are assumed to cro
 8. Clock structure and power
 ============================
 
-The ``clk`` pin is at the middle of the north edge. Six unit clock gates hang near the root:
-the ingress gate inside ``ch_ingress`` and five at the top (``u_cg_gram`` for the Gram former
-and the ring, ``u_cg_factor`` for the factor unit and store, ``u_cg_sinr``, ``u_cg_mapper``
-for the mapper and MI store, and ``u_cg_quant`` for the quantizer and egress). Registers
-below them are gated again by clock gates that synthesis infers from register enables (135 in
-the first synthesis). Each gate's test enable is ``scan_en``, and every unit gate is forced
-open while its domain is in reset.
+The ``clk`` pin is at the middle of the north edge. Six unit clock gates hang at the first
+level of the tree, one at the root of each unit's branch: the ingress gate inside
+``ch_ingress`` and five at the top (``u_cg_gram`` for the Gram former and the ring,
+``u_cg_factor`` for the factor unit and store, ``u_cg_sinr``, ``u_cg_mapper`` for the mapper
+and MI store, and ``u_cg_quant`` for the quantizer and egress). Registers below them are
+gated again by clock gates that synthesis infers from register enables (135 in the first
+synthesis). Each gate's test enable is ``scan_en``, and every unit gate is forced open while
+its domain is in reset.
 
-The SRAM clock pins hang on the register tree after the tree is built, on a branch about
-60 ps earlier than the registers that drive them, so that the macros' 50 ps hold on their
-inputs is met by skew and not by buffers. The read paths gain those 60 ps and the short input
-setup paths pay them. The port registers of each stream sit on one branch, so that they
-arrive within 5% of the period of their mean. The ``ctl_clk`` tree serves only the register
-port and the receiving side of the crossings.
+The tree builder places the unit gates itself, each as the first level below the trunk:
+gates drawn beside the clock pin before the tree and gates drawn to the centre of their loads
+ended at the same places, with the same clock arrival at each gate to 0.1 ps (runs cts1 and
+cts2). The clock reaches the gates at 150 to 255 ps at SS and the registers below them at
+about 520 to 600 ps, so each enable path, launched from those registers, loses the difference.
+Timing repair works on those paths with the rest of the design; the run records give what
+remains.
+
+Scan chains are stitched after the clock tree is built. The flip-flops of each domain are
+split into chains of equal length (chains 0 to 14 on ``clk``, in strips from west to east,
+and chain 15 on ``ctl_clk``). Within a strip the chain runs down the west half and back up the
+east half, so both ends are at the north edge beside the chain's ports. The order visits the
+tree's leaf nets one after another: flip-flops that share a leaf follow each other, so a
+shift path crosses the skew between two leaves only where the chain steps from one leaf to
+the next. A synchronizer's first stage is followed by its own second stage, so no chain ends
+on a first stage. The chains invert at every SDFH stage, since the cell has only ``QN``.
 
 Standard-cell power while idle must stay within 14% of full load at TT, 0.7 V, 25 C, with
 the workload's activity. Between passes every unit gate is closed. Timing is closed first

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Clock trees, SRAM clock taps and timing repair
+# Clock trees and SRAM clock taps
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
 read_views
 read_corners {slow SS fast FF}
-read_db $build/scan.odb
+read_db $build/placed.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,40 +26,6 @@ set_wire_models
 
 # The platform's clock wire model is M2-like at 51 ohm/um; the tree is routed on M5 at 19
 set_wire_rc -clock -layer M5
-
-# ----------------------------------------------------------------------------
-# Unit clock gates
-# ----------------------------------------------------------------------------
-
-# The six unit gates are drawn to the clock pin, so only the short trunk above them keeps toggling
-# while the engine is idle
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box   [$clock_pin getBBox]
-set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set core      [$block getCoreArea]
-
-set unit_gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_cg_*.u_icg [$inst getName]]} {
-        lappend unit_gates [$inst getName]
-    }
-}
-puts "unit clock gates: [llength $unit_gates]"
-if {[llength $unit_gates] != 6} {
-    error "expected six unit clock gates, found [llength $unit_gates]"
-}
-
-set gate_pitch [expr {int(3.0 * $dbu)}]
-set row_height [expr {int(0.270 * $dbu)}]
-set x [expr {$pin_x - 3 * $gate_pitch}]
-set y [expr {[$core yMax] - 4 * $row_height}]
-foreach name [lsort $unit_gates] {
-    set gate [$block findInst $name]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set x [expr {$x + $gate_pitch}]
-}
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -89,6 +55,21 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree builder places the six unit gates itself, as the first level below the trunk: runs with
+# the gates drawn beside the clock pin (cts1) and drawn to the centre of their loads (cts2) gave the
+# same gate positions and the same clock arrivals at the gates, to 0.1 ps. Their positions are
+# reported here.
+set unit_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match *u_cg_*.u_icg [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    puts [format "unit clock gate %-32s at %.1f %.1f um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr unit_gates
+}
+if {$unit_gates != 6} {
+    error "expected six unit clock gates, found $unit_gates"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock taps
@@ -249,71 +230,12 @@ foreach tap $taps {
     puts $line
 }
 
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-
-# Port budgets follow the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-repair_design
-detailed_placement
-estimate_parasitics -placement
-
-repair_timing -setup -setup_margin 10 -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
-
-set before_hold {}
-foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-
-# Hold is repaired with 15 ps to spare, against the fast corner's optimism at sign-off
-repair_timing -hold -hold_margin 15 -allow_setup_violations
-detailed_placement
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Hold buffers on SRAM inputs
-# ----------------------------------------------------------------------------
-
-set sram_hold_buffers 0
-foreach sram $srams {
-    lassign $sram inst
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        while 1 {
-            set driver ""
-            foreach candidate [$net getITerms] {
-                if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-            }
-            if {$driver eq "" || [dict exists $before_hold [$driver getName]]} break
-            incr count
-            set net [[$driver findITerm A] getNet]
-        }
-    }
-    puts [format "hold buffers on %-32s %d" [$inst getName] $count]
-    incr sram_hold_buffers $count
-}
-puts "hold buffers on SRAM inputs: $sram_hold_buffers"
-puts "hold buffers in all: [expr {[llength [$block getInsts]] - [dict size $before_hold]}]"
-
 write_db $build/cts.odb
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
-report_checks -path_delay max -scenes slow -digits 1
-report_checks -path_delay min -scenes fast -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area

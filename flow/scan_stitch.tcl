@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
 # scan_stitch.tcl
-# Scan chains stitched by placement
+# Scan chains stitched by clock leaf and placement, after the clock tree
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
 read_views
-read_db $build/placed.odb
+read_db $build/cts.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -119,7 +119,8 @@ puts "synchronizer first stages: [dict size $partner]"
 # Chain order
 # ----------------------------------------------------------------------------
 
-# Each unit is one flop, or a first stage with its second, placed by the first
+# Each unit is one flop, or a first stage with its second, placed by the first. Its group is the
+# clock net at its first flop's pin: a leaf of the built tree.
 proc units_of {insts} {
     global partner second_stages dbu
     set units {}
@@ -129,7 +130,8 @@ proc units_of {insts} {
         if {[dict exists $partner $inst]} { lappend members [dict get $partner $inst] }
         set box [$inst getBBox]
         lappend units [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                            [expr {double([$box yMin]) / $dbu}] $members]
+                            [expr {double([$box yMin]) / $dbu}] $members \
+                            [[[$inst findITerm CLK] getNet] getName]]
     }
     return $units
 }
@@ -140,18 +142,50 @@ proc unit_size {units} {
     return $size
 }
 
-# Rows are walked in a serpentine, down the west half of a strip and back up the east half, so both
-# ends of a chain lie at the north edge beside the scan ports
-proc serpentine {units direction} {
-    set rows [dict create]
+# Neighbours on one leaf net see the same clock edge, so a shift path between them needs no hold
+# buffer; a step from one leaf to another carries the skew between them. Units are therefore
+# replaced by their leaf's centre for the order, and a leaf's units stay together.
+proc with_leaf_centres {units} {
+    set sums [dict create]
     foreach unit $units {
-        dict lappend rows [expr {int(round([lindex $unit 1] * 1000))}] $unit
+        lassign $unit x y members leaf
+        if {[dict exists $sums $leaf]} {
+            lassign [dict get $sums $leaf] sx sy n
+        } else {
+            lassign {0.0 0.0 0} sx sy n
+        }
+        dict set sums $leaf [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+    }
+    set placed {}
+    foreach unit $units {
+        lassign $unit x y members leaf
+        lassign [dict get $sums $leaf] sx sy n
+        lappend placed [list [expr {$sx / $n}] [expr {$sy / $n}] $members $leaf $x $y]
+    }
+    return $placed
+}
+
+# Leaves are walked in a serpentine over bands of the strip, down the west half of a strip and back
+# up the east half, so both ends of a chain lie at the north edge beside the scan ports. Inside a
+# leaf its units follow the direction of travel.
+set band_height 6.0
+proc serpentine {units direction} {
+    global band_height
+    set bands [dict create]
+    foreach unit $units {
+        dict lappend bands [expr {int(floor([lindex $unit 1] / $band_height))}] $unit
     }
     set order {}
     set flip 0
-    foreach row [lsort -integer $direction [dict keys $rows]] {
+    foreach band [lsort -integer $direction [dict keys $bands]] {
         set sense [expr {$flip ? "-decreasing" : "-increasing"}]
-        lappend order {*}[lsort -real $sense -index 0 [dict get $rows $row]]
+        set by_leaf [dict create]
+        foreach unit [lsort -real $sense -index 0 [dict get $bands $band]] {
+            dict lappend by_leaf [lindex $unit 3] $unit
+        }
+        dict for {leaf members} $by_leaf {
+            lappend order {*}[lsort -real $sense -index 4 $members]
+        }
         set flip [expr {!$flip}]
     }
     return $order
@@ -176,34 +210,35 @@ proc split_by_count {units parts} {
     return $groups
 }
 
-# Chains are shared between domains to make the longest one as short as possible
-set sizes [dict create]
-foreach port $clock_ports {
-    dict set sizes $port [llength [dict get $flops $port]]
-}
-set ctl_flops [dict get $sizes ctl_clk]
-set clk_flops [dict get $sizes clk]
-set best_length inf
-for {set ctl_chains 1} {$ctl_chains < $chain_count} {incr ctl_chains} {
-    set length [expr {max(ceil(double($ctl_flops) / $ctl_chains), ceil(double($clk_flops) / ($chain_count - $ctl_chains)))}]
-    if {$length < $best_length} {
-        set best_length $length
-        set chains_of [dict create ctl_clk $ctl_chains clk [expr {$chain_count - $ctl_chains}]]
-    }
+# The ctl_clk flops form chain 15 alone, and the clk flops chains 0 to 14 in strips from west to
+# east: the constraints and the pin plan of the floorplan assume that split.
+set ctl_chain 15
+set chains_of [dict create ctl_clk 1 clk [expr {$chain_count - 1}]]
+set ctl_flops [llength [dict get $flops ctl_clk]]
+set clk_flops [llength [dict get $flops clk]]
+if {$ctl_flops > ceil(double($clk_flops) / ($chain_count - 1))} {
+    error "$ctl_flops ctl_clk flops make chain $ctl_chain the longest"
 }
 
 set chains {}
-foreach port $clock_ports {
-    set units [lsort -real -index 0 [units_of [dict get $flops $port]]]
+foreach port {clk ctl_clk} {
+    set units [lsort -real -index 0 [with_leaf_centres [units_of [dict get $flops $port]]]]
     foreach strip [split_by_count $units [dict get $chains_of $port]] {
         set halves [split_by_count $strip 2]
         set order [concat [serpentine [lindex $halves 0] -decreasing] [serpentine [lindex $halves 1] -increasing]]
         set members {}
-        foreach unit $order { lappend members {*}[lindex $unit 2] }
-        lappend chains [list [lindex $order 0 0] $port $members]
+        set leaves 0
+        set previous ""
+        foreach unit $order {
+            lappend members {*}[lindex $unit 2]
+            if {[lindex $unit 3] ne $previous} { incr leaves }
+            set previous [lindex $unit 3]
+        }
+        lappend chains [list [lindex $order 0 0] $port $members $leaves]
     }
 }
-set chains [lsort -real -index 0 $chains]
+# clk chains take indices 0 to 14 from west to east; the ctl_clk chain comes last
+set chains [concat [lsort -real -index 0 [lrange $chains 0 end-1]] [lrange $chains end end]]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -244,7 +279,7 @@ proc scan_output_pin {name} {
 
 set index 0
 foreach chain $chains {
-    lassign $chain x port members
+    lassign $chain x port members leaves
     set previous [scan_input_net "scan_in\[$index\]"]
     foreach inst $members {
         set scan_input [$inst findITerm SI]
@@ -297,9 +332,9 @@ set list [open $build/scan_chains.txt w]
 puts $list "# Generated by flow/scan_stitch.tcl"
 set index 0
 foreach chain $chains {
-    lassign $chain x port members
-    set line [format "chain %2d  clock %-7s  length %4d  scan_in\[%d\]  scan_out\[%d\]" \
-        $index $port [llength $members] $index $index]
+    lassign $chain x port members leaves
+    set line [format "chain %2d  clock %-7s  length %4d  leaf steps %4d  scan_in\[%d\]  scan_out\[%d\]" \
+        $index $port [llength $members] [expr {$leaves - 1}] $index $index]
     puts $line
     puts $list $line
     foreach inst $members {

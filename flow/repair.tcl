@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# repair.tcl
+# Setup and hold repair on the built clock tree and the stitched scan chains
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_views
+read_corners {slow SS fast FF}
+read_db $build/scan.odb
+
+set block [ord::get_db_block]
+
+# The flow times scan_en and test_mode free, so the shift paths from QN to SI also get hold repair.
+# Sign-off's modes fix both by case analysis. Port budgets follow the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_wire_models
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+set before_hold {}
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+
+# Hold is repaired with 15 ps to spare, against the fast corner's optimism at sign-off
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Hold buffers on SRAM inputs
+# ----------------------------------------------------------------------------
+
+set sram_hold_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while 1 {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+            }
+            if {$driver eq "" || [dict exists $before_hold [$driver getName]]} break
+            incr count
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts [format "hold buffers on %-32s %d" [$inst getName] $count]
+    incr sram_hold_buffers $count
+}
+puts "hold buffers on SRAM inputs: $sram_hold_buffers"
+puts "hold buffers in all: [expr {[llength [$block getInsts]] - [dict size $before_hold]}]"
+
+write_db $build/repaired.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay max -scenes slow -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
