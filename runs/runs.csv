@@ -8,3 +8,6 @@ cts1,84e9851,clock tree,-244.7,-19645.7,-12.4,,,,22503,worst setup at a scan-in 
 ci1,b7442ba,CI from a clean clone (global placement),-115.8,-89543.5,,,,,,bash .ci/run with empty HOME: rc=0 in 51 min; bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
 synth2,efe3d8f,global placement (wrapped operators),-57.5,-12894.3,,,,84404,20944,experiment: SYNTH_WRAPPED_OPERATORS = 1; before timing repair
 ci2,5a40ec1,CI from a clean clone (global placement; wrapped operators),-57.5,-12894.3,,,,84404,,bash .ci/run with empty HOME: rc=0 in 67 min; bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
+route0,84e9851,global and first detailed-route pass (cts1 database),-258.0,-36176.1,13.3,0,22204,,,stopped by the session end after the first detailed-route pass; 15677 markers on M2
+place3,fff2bcd,placement (scan; wrapped operators),10.1,0.0,-14.5,,,84404,20939,ideal clocks; 50 min from synthesis; hold before repair
+cts2,e55efbe,clock tree + leaf-ordered scan + repair,-38.2,-398.6,13.3,,,,22235,5426 hold buffers (cts1 12581); 62% utilization; worst path a quantizer product
