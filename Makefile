@@ -86,7 +86,7 @@ place: gplace
 # Scan chains, clock tree, routing and final views (own scripts)
 # ----------------------------------------------------------------------------
 
-.PHONY: cts scan repair route final
+.PHONY: cts scan repair route eco final
 # The chains are stitched on the built tree, so that neighbours in a chain share a clock leaf
 cts: place
 	$(call stage,cts,$(BUILD_DIR)/placed.odb flow/cts.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/cts.odb,\
@@ -104,8 +104,13 @@ route: repair
 	$(call stage,route,$(BUILD_DIR)/repaired.odb flow/route.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/route.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/route.log flow/route.tcl)
 
-final: route
-	$(call stage,final,$(BUILD_DIR)/route.odb flow/final.tcl $(SETUP),$(BUILD_DIR)/final.gds,\
+# The last violations are repaired on the routed database, on extracted parasitics
+eco: route
+	$(call stage,eco,$(BUILD_DIR)/route.odb flow/eco.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/eco.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/eco.log flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(BUILD_DIR)/eco.odb flow/final.tcl $(SETUP),$(BUILD_DIR)/final.gds,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/final.log flow/final.tcl)
 
 # ----------------------------------------------------------------------------
