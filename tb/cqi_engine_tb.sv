@@ -454,6 +454,7 @@ module cqi_engine_tb;
   real    first_time_ns = 0.0;
   int     pause_mode    = 0;
   int     full_spells   = 0;
+  int     gate_wakes    = 0;
 
   task automatic idle_channel();
     ch_tvalid = 1'b0;
@@ -505,6 +506,8 @@ module cqi_engine_tb;
   task automatic feed_beats(input int slot, input int first, input int count, input int gap_pct);
     logic [159:0] beat;
     int           pause;
+    int           idle;
+    int           waits;
     @(negedge clk);
     if (first == 0) begin
       beats_sent  = 0;
@@ -513,6 +516,7 @@ module cqi_engine_tb;
     for (int i = first; i < first + count; i++) begin
       if (flow_stop) break;
       pause = pause_before(gap_pct);
+      idle  = pause;
       while (pause > 0 && !flow_stop) begin
         idle_channel();
         @(negedge clk);
@@ -524,8 +528,21 @@ module cqi_engine_tb;
       ch_tdata  = beat[127:0];
       ch_tuser  = beat[143:128];
       ch_tlast  = beat[144];
-      while (!ch_tready && !flow_stop) @(negedge clk);
+      waits = 0;
+      while (!ch_tready && !flow_stop) begin
+        @(negedge clk);
+        waits++;
+      end
       if (flow_stop) break;
+
+      // A long pause closes the ingress gate, which then takes two cycles to wake. The passes
+      // of pause mode 1 are too short to fill the ring, so nothing else holds ready low.
+      if (pause_mode == 1 && idle >= 24 && i > first) begin
+        gate_wakes++;
+        if (waits != 2)
+          fail($sformatf("beat %0d offered after %0d idle cycles taken after %0d cycles, expected 2",
+                         i, idle, waits));
+      end
       @(negedge clk);
       beats_sent++;
       if (first_cycle < 0) begin
@@ -1180,7 +1197,7 @@ module cqi_engine_tb;
     finish_pass(C, pass_seq);
   endtask
 
-  // Misplaced tlast, bad tags, gaps and a compute reset between beats
+  // Misplaced tlast, bad tags, gaps, high tag bits alone and a compute reset between beats
   task automatic test_framing();
     logic [31:0] value;
     load(A, "framing");
@@ -1195,6 +1212,8 @@ module cqi_engine_tb;
     run_pass(A, 0, 0);
     load(A, "mass_drop");
     run_pass(A, 0, 0);
+    load(A, "high_tag");
+    run_pass(A, 0, 0);
 
     // Reset with a frame half sent
     program_setup(C);
@@ -1208,10 +1227,11 @@ module cqi_engine_tb;
     run_pass(D, 0, 0);
   endtask
 
-  // One hypothesis and odd sizes, then sums on a CQI threshold and one below it
+  // One hypothesis and odd sizes, sums on a CQI threshold and one below it, then sums
+  // that move across a threshold with one rounding step of the factor loop
   task automatic test_small_setups();
-    string names [10] = '{"single", "one_hyp", "odd", "max_sb", "wide_sb", "ignored_hyp",
-                          "knife_at", "knife_below", "knife_deep_at", "knife_deep_below"};
+    string names [11] = '{"single", "one_hyp", "odd", "max_sb", "wide_sb", "ignored_hyp",
+                          "knife_at", "knife_below", "knife_deep_at", "knife_deep_below", "probe_factor"};
     power_up();
     foreach (names[i]) begin
       load(A, names[i]);
@@ -1325,9 +1345,12 @@ module cqi_engine_tb;
     load(C, "ring");
     power_up();
     pause_mode = 1;
+    gate_wakes = 0;
     run_pass(A, 0, 0);
     repeat (200) @(negedge clk);
     run_pass(B, 0, 40);
+    note($sformatf("%0d beats offered after a long pause", gate_wakes));
+    if (gate_wakes == 0) fail("no long pause in mid-pass, so the gate wake latency was not checked");
     pause_mode  = 2;
     full_spells = 0;
     run_pass(C, 0, 0);

@@ -472,6 +472,8 @@ def build_all():
                                                   note="random setup %d" % number)
 
     build_knife(reports)
+    build_high_tag(reports)
+    build_probes(reports)
     return reports
 
 
@@ -487,16 +489,19 @@ def flt18_truncated(value):
     return value >> shift, shift
 
 
-def codeword_sums(word, hyp, sigma2, factor_flt=None, flip_reciprocal=None):
-    """MI sums of one TH, optionally with another flt18 in the factor loop or one
-    pivot reciprocal's LSB inverted."""
+def codeword_sums(word, hyp, sigma2, factor_flt=None, flip_reciprocal=None, quotient=None, trailing=None):
+    """MI sums of one TH, optionally with another flt18 in the factor loop, one
+    pivot reciprocal's LSB inverted, or another pivot quotient or trailing update."""
     channel = model.unpack_channel(word)
     diag, off, shift = model.gram(channel, hyp, sigma2)
     saved = model.flt18
     if factor_flt is not None:
         model.flt18 = factor_flt
     try:
-        lower, recips = model.ldl(diag, off, shift)
+        if quotient is None and trailing is None:
+            lower, recips = model.ldl(diag, off, shift)
+        else:
+            lower, recips = ldl_variant(diag, off, shift, quotient, trailing)
     finally:
         model.flt18 = saved
     if flip_reciprocal is not None:
@@ -604,6 +609,227 @@ def build_knife(reports):
         words = [knife_channel(rng, hyp, sigma2, [(None, truncated)], side) for hyp in hyps]
         write_knife(reports, "knife_deep_%s" % side, hyps, words, sigma2, side,
                     "ranks 3 and 4, every codeword sum %s a threshold" % ("on" if side == "at" else "one below"))
+
+
+# ============================================================================
+# Factor-loop probes
+# ============================================================================
+
+def pivot_quotient(value, amount):
+    return model.rhe(value, amount)
+
+
+def trailing_update(l_re, l_im, a_re, a_im):
+    return model.rhe(l_re * a_re + l_im * a_im, 11), model.rhe(l_im * a_re - l_re * a_im, 11)
+
+
+def ldl_variant(diag, off, shift, quotient=None, trailing=None):
+    """model.ldl with the pivot quotient |A|^2 / d and the trailing update replaceable.
+
+    build_probes checks that it equals model.ldl with neither replaced."""
+    quotient = quotient or pivot_quotient
+    trailing = trailing or trailing_update
+    a_diag = list(diag)
+    a_off = {pair: value for pair, value in zip(model.OFF_ORDER, off)}
+    lower = {}
+    recips = []
+    for k in range(4):
+        exponent, mantissa = model.reciprocal(a_diag[k])
+        recips.append((exponent + shift, mantissa))
+        column = {i: a_off[(i, k)] for i in range(k + 1, 4)}
+
+        for i in range(k + 1, 4):
+            re, im = column[i]
+            lower[(i, k)] = (model.sat(model.rhe(re * mantissa, exponent - 1), 16),
+                             model.sat(model.rhe(im * mantissa, exponent - 1), 16))
+
+        for i in range(k + 1, 4):
+            re, im = column[i]
+            square_m, square_x = model.flt18(re * re + im * im)
+            a_diag[i] = model.sat(a_diag[i] - quotient(square_m * mantissa, 10 + exponent - square_x), 18)
+
+        for i in range(k + 1, 4):
+            for j in range(k + 1, i):
+                update_re, update_im = trailing(*lower[(i, k)], *column[j])
+                old_re, old_im = a_off[(i, j)]
+                a_off[(i, j)] = (model.sat(old_re - update_re, 18), model.sat(old_im - update_im, 18))
+
+    return [lower[pair] for pair in model.OFF_ORDER], recips
+
+
+def quotient_floor(value, amount):
+    return value >> amount if amount > 0 else value << -amount
+
+
+def quotient_no_bit21(value, amount):
+    """Pivot quotient whose saturation test misses bit 21, so that 2^21 + q with q below
+    2^18 is subtracted as q instead of saturating the pivot."""
+    floor = quotient_floor(value, amount)
+    if floor >> 18 == 8:
+        return (floor & 0x3FFFF) + model.rhe(value, amount) - floor
+    return model.rhe(value, amount)
+
+
+def trailing_even(l_re, l_im, a_re, a_im):
+    """Trailing update with the LSB of L_re x A_im dropped from the imaginary sum."""
+    return model.rhe(l_re * a_re + l_im * a_im, 11), model.rhe(l_im * a_re - ((l_re * a_im) & ~1), 11)
+
+
+def trailing_plus_one(l_re, l_im, a_re, a_im):
+    update_re, update_im = trailing_update(l_re, l_im, a_re, a_im)
+    return update_re, update_im + 1
+
+
+def near_pair_channel(rng, hyp):
+    """Random channel whose first two factor columns are nearly collinear, so the second
+    pivot is small against the entries that it divides."""
+    channel = random_channel(rng, rng.choice((300.0, 900.0)))
+    gain = complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0))
+    spread = rng.choice((0.5, 1.0, 2.0, 4.0, 8.0))
+    for row in range(4):
+        value = complex(*channel[row][hyp.perm[0]]) * gain + complex(rng.gauss(0.0, spread), rng.gauss(0.0, spread))
+        channel[row][hyp.perm[1]] = (max(-2048, min(2047, int(round(value.real)))),
+                                     max(-2048, min(2047, int(round(value.imag)))))
+    return channel
+
+
+def nudged(rng, channel):
+    """The channel with one to three entries moved by up to 3 LSB."""
+    result = [list(row) for row in channel]
+    for _ in range(rng.randint(1, 3)):
+        row = rng.randrange(4)
+        col = rng.randrange(4)
+        re, im = result[row][col]
+        result[row][col] = (max(-2048, min(2047, re + rng.randint(-3, 3))),
+                            max(-2048, min(2047, im + rng.randint(-3, 3))))
+    return result
+
+
+def quotient_floors(word, hyp, sigma2):
+    floors = []
+
+    def record(value, amount):
+        floors.append(quotient_floor(value, amount))
+        return pivot_quotient(value, amount)
+
+    diag, off, shift = model.gram(model.unpack_channel(word), hyp, sigma2)
+    ldl_variant(diag, off, shift, quotient=record)
+    return floors
+
+
+def trailing_flips(word, hyp, sigma2):
+    flips = []
+
+    def record(l_re, l_im, a_re, a_im):
+        update = trailing_update(l_re, l_im, a_re, a_im)
+        flips.append(update != trailing_even(l_re, l_im, a_re, a_im))
+        return update
+
+    diag, off, shift = model.gram(model.unpack_channel(word), hyp, sigma2)
+    ldl_variant(diag, off, shift, trailing=record)
+    return any(flips)
+
+
+def probe_channel(rng, hyp, sigma2, variant, base_ok, nudge_ok, nudges):
+    """Channel whose MI sums move under the variant: a base channel that passes base_ok,
+    then nudges of it until one passes nudge_ok and the sums move."""
+    for _ in range(20000):
+        channel = near_pair_channel(rng, hyp)
+        if not base_ok(model.pack_channel(channel)):
+            continue
+        for _ in range(nudges):
+            word = model.pack_channel(nudged(rng, channel))
+            if nudge_ok(word) and codeword_sums(word, hyp, sigma2, **variant) != codeword_sums(word, hyp, sigma2):
+                return word
+    raise ValueError("no probe channel found")
+
+
+def split_edge(total, moved, layers):
+    """Threshold that one of the two sums of a one-tone codeword reaches and the other not."""
+    low, high = sorted((total, moved))
+    edge = high // layers
+    if edge * layers <= low:
+        raise ValueError("sums %d and %d share every threshold" % (total, moved))
+    return edge
+
+
+def pivot_probe(rng, hyp, sigma2):
+    """A pivot quotient in [2^21, 2^21 + 2^18), which saturates the pivot."""
+    def near(word):
+        return any(2 ** 19 <= floor < 2 ** 24 for floor in quotient_floors(word, hyp, sigma2))
+
+    def inside(word):
+        return any(floor >> 18 == 8 for floor in quotient_floors(word, hyp, sigma2))
+
+    return probe_channel(rng, hyp, sigma2, {"quotient": quotient_no_bit21}, near, inside, 400)
+
+
+def trailing_probe(rng, hyp, sigma2):
+    """An imaginary trailing sum one below or on a rounding tie, with an odd L_re x A_im."""
+    def sensitive(word):
+        return codeword_sums(word, hyp, sigma2, trailing=trailing_plus_one) != codeword_sums(word, hyp, sigma2)
+
+    def flips(word):
+        return trailing_flips(word, hyp, sigma2)
+
+    return probe_channel(rng, hyp, sigma2, {"trailing": trailing_even}, sensitive, flips, 3000)
+
+
+def build_probes(reports):
+    """One tone, four hypotheses. The MI sums of two move when a saturating pivot quotient
+    is taken modulo 2^21, and of the other two when the trailing update drops one product
+    LSB. Each moved sum has a threshold between its two values."""
+    rng = random.Random(20261222)
+    sigma2 = 16
+    probes = [(pivot_probe, {"quotient": quotient_no_bit21})] * 2
+    probes += [(trailing_probe, {"trailing": trailing_even})] * 2
+    hyps = []
+    words = []
+    edges = []
+    for find, variant in probes:
+        rank = rng.choice((3, 4))
+        perm = [0, 1, 2, 3]
+        rng.shuffle(perm)
+        hyp = model.Hypothesis(rank=rank, n1=rng.randint(1, rank), perm=perm, mod1=3, mod2=3)
+        word = find(rng, hyp, sigma2)
+        diag, off, shift = model.gram(model.unpack_channel(word), hyp, sigma2)
+        assert ldl_variant(diag, off, shift) == model.ldl(diag, off, shift)
+        sums = codeword_sums(word, hyp, sigma2)
+        moved = codeword_sums(word, hyp, sigma2, **variant)
+        for total, shifted, layers in zip(sums, moved, (hyp.n1, hyp.n2)):
+            if total != shifted:
+                edges.append(split_edge(total, shifted, layers))
+        hyps.append(hyp)
+        words.append(word)
+
+    setup = model.PassSetup(num_tones=1, num_hyp=len(hyps), sb_size=1, sigma2=sigma2,
+                            thresholds=knife_thresholds(edges), hypotheses=hyps)
+    for (_, variant), hyp, word in zip(probes, hyps, words):
+        sums = codeword_sums(word, hyp, sigma2)
+        moved = codeword_sums(word, hyp, sigma2, **variant)
+        assert any(model.quantize(total, layers, setup.thresholds) != model.quantize(shifted, layers, setup.thresholds)
+                   for total, shifted, layers in zip(sums, moved, (hyp.n1, hyp.n2)) if layers)
+    reports["probe_factor"] = write_case("probe_factor", setup, clean_beats(setup, words),
+                                         note="one tone, CQI moved by a pivot saturation or a trailing LSB")
+
+
+def build_high_tag(reports):
+    """Frames tagged with the expected index and one of bits [15:13] set, each followed by
+    the same TH clean. Only these tags are wrong, so TAG_ERR is their own."""
+    rng = random.Random(20261223)
+    setup = model.PassSetup(num_tones=3, num_hyp=2, sb_size=2, sigma2=0x0C00,
+                            hypotheses=[random_hypothesis(rng) for _ in range(2)])
+    words = random_words(rng, setup.num_th)
+    high_bits = {0: 13, 3: 14, 5: 15}
+    beats = []
+    for index, word in enumerate(words):
+        tone, hyp = divmod(index, setup.num_hyp)
+        if index in high_bits:
+            beats += frame(word, tone, hyp, user=tag(tone, hyp) | 1 << high_bits[index])
+        beats += frame(word, tone, hyp)
+    reports["high_tag"] = write_case("high_tag", setup, beats, note="tag bits [15:13] at the expected index")
+    stored, void, frame_err, tag_err, _ = ingress(setup, beats)
+    assert tag_err and not frame_err and not void
 
 
 def check_invalid(name, writes):
