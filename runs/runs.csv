@@ -11,3 +11,4 @@ ci2,5a40ec1,CI from a clean clone (global placement; wrapped operators),-57.5,-1
 route0,84e9851,global and first detailed-route pass (cts1 database),-258.0,-36176.1,13.3,0,22204,,,stopped by the session end after the first detailed-route pass; 15677 markers on M2
 place3,fff2bcd,placement (scan; wrapped operators),10.1,0.0,-14.5,,,84404,20939,ideal clocks; 50 min from synthesis; hold before repair
 cts2,e55efbe,clock tree + leaf-ordered scan + repair,-38.2,-398.6,13.3,,,,22235,5426 hold buffers (cts1 12581); 62% utilization; worst path a quantizer product
+bench3,6303539,bench (mutants seed 2),,,,,,,,12 of 12 runs; seed 2 mutants 29/30 and 18/20; default 28/30 and 18/20; coverage 99.6/99.1
