@@ -24,10 +24,11 @@ export BUILD_DIR
 # ----------------------------------------------------------------------------
 
 # A stage runs again only when the content of its inputs has changed. Its hash of the inputs is kept
-# beside its database and written once the stage has succeeded.
+# beside its database and written once the stage has succeeded. Only contents are hashed, so a
+# build folder keeps its stages when it is moved.
 define stage
 	@mkdir -p $(BUILD_DIR)/logs
-	@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	@hash=$$(sha256sum $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
 	if [ -f $(3) ] && [ "$$(cat $(BUILD_DIR)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged, $(3) kept"; \
 	else \

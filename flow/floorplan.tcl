@@ -46,6 +46,18 @@ foreach inst [$block getInsts] {
 puts "clock gates bypassed: $bypassed"
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis drives every constant from one tie cell. One TIELO net reached 1,630 pins across the
+# die (run route1), and its slew, merged into the wrapped adders' outputs, made their timing
+# meaningless. Each constant pin gets a tie cell of its own, placed with its load.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
