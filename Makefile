@@ -87,7 +87,7 @@ place: gplace
 # Scan chains, clock tree, routing and final views (own scripts)
 # ----------------------------------------------------------------------------
 
-.PHONY: cts scan repair route eco final
+.PHONY: cts scan repair groute route eco final
 # The chains are stitched on the built tree, so that neighbours in a chain share a clock leaf
 cts: place
 	$(call stage,cts,$(BUILD_DIR)/placed.odb flow/cts.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/cts.odb,\
@@ -101,8 +101,13 @@ repair: scan
 	$(call stage,repair,$(BUILD_DIR)/scan.odb flow/repair.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/repaired.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/repair.log flow/repair.tcl)
 
-route: repair
-	$(call stage,route,$(BUILD_DIR)/repaired.odb flow/route.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/route.odb,\
+# Global route and its repair are judged before the long detailed route starts
+groute: repair
+	$(call stage,groute,$(BUILD_DIR)/repaired.odb flow/groute.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/grouted.odb,\
+	    $(OPENROAD) -log $(BUILD_DIR)/logs/groute.log flow/groute.tcl)
+
+route: groute
+	$(call stage,route,$(BUILD_DIR)/grouted.odb flow/route.tcl $(SETUP),$(BUILD_DIR)/route.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/route.log flow/route.tcl)
 
 # The last violations are repaired on the routed database, on extracted parasitics
