@@ -9,27 +9,40 @@ wideband CQI per codeword with subband and spatial differentials. It is one flat
 
 ![Placed layout](runs/placed.png)
 
-**Status: not signed off.** The design is placed with scan flip-flops at the real clock.
-A first clock tree has been built. Routing, GDS and the whole sign-off run are open. The table below gives the
-targets against the measured results.
+**Status: not signed off.** The RTL is frozen at commit bf290e0 (see below). The full design
+has been placed, given its clock trees and scan chains, and routed globally without overflow
+(runs cts2 and route1). Detailed routing of the first routed pass, its GDS and the whole
+sign-off run are the open steps, together with a second pass that carries the tie-cell fix of
+the floorplan (run route1). The table below gives the targets against the measured results;
+each figure names its run, and runs/runs.csv gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, 273 tones x 12 hypotheses | at most 52,875 cycles | 52,804 cycles | bench1 |
-| Bench runs bit-exact with the model | 12 of 12 | 12 of 12 | bench1 |
-| Line and branch coverage | 90% each | 99.6%, 99.1% | bench1 |
-| Mutants caught | 85% all, 70% control | 93.3%, 90.0% | bench2 |
-| Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,404 | synth2 |
-| Setup at SS, placed with scan, 0.889 ns | WNS no worse than -45 ps | -39.5 ps | place2 |
-| Setup and hold after the clock tree | 0 | -244.7 ps setup (scan-in pin), -12.4 ps hold | cts1 |
+| Bench runs bit-exact with the model | 12 of 12 | 12 of 12 | bench3 |
+| Line and branch coverage | 90% each | 99.6%, 99.1% | bench3 |
+| Mutants caught, default seed | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | bench3 |
+| Mutants caught, seed 2 | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | bench3 |
+| Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,404 | place3 |
+| Setup at SS, placed with scan, ideal clocks | WNS no worse than -45 ps | +10.1 ps | place3 |
+| Setup and hold after the clock tree and scan | 0 | -38.2 ps setup, +13.3 ps hold (flow, FF margin 15 ps) | cts2 |
+| Setup and hold at global route | 0 | -104.8 ps setup, +14.7 ps hold | route1 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
 | Static IR drop per rail | 3% | not run | |
 | Idle power over full load, TT | at most 14% | 3.41% at placement, no clock tree (estimate) | place1 |
 | Vt mix | RVT at least 35%, SLVT at most 25% | 64.9% RVT, 8.9% SLVT at placement | place1 |
 | DRC and LVS | clean | not run | |
 
-runs/runs.csv gives each run with the commit it was made from. Figures that rest on the SRAM
-macros use their typical-only Liberty and are estimates.
+Figures that rest on the SRAM macros use their typical-only Liberty and are estimates.
+
+## RTL freeze
+
+The RTL was frozen at commit bf290e0, the last commit that changed rtl/. The clock-tree,
+scan and routing runs since then (cts1, cts2, route0, route1) asked for no RTL change: their
+misses were set by the flow (scan-port constraints, chain order, a shared tie net, port
+register placement in the tree). Later RTL changes need a reason from a report, a review or
+a failing test. The die outline of the current floorplan is 243.702 x 153.900 um (core
+239.382 x 149.580 um at 54%, inside a 2.16 um margin).
 
 ## Layout of the repository
 
@@ -62,5 +75,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model test, the four-state reset check,
 `signoff run signoff/cqi_engine.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement, `signoff run --early` on the globally placed database, and the
-floorplan check. `make signoff` rebuilds every stage from a clean
-checkout and runs the whole sign-off. Thread counts are pinned by `NUM_CORES` (default 4).
+floorplan check. Thread counts are pinned by `NUM_CORES` (default 4).
+
+`make signoff` rebuilds every stage that is missing or whose inputs have changed, runs the
+whole `signoff run` and then the project's own checks (four-state reset, floorplan, scan
+shift through every chain, idle ratio, Vt mix). The stages, each saving its database in
+build/cqi_engine, are synth, floorplan, pdn, scan-swap, gplace, place, cts, scan (chains
+stitched on the built tree), repair, groute, route, eco and final; `make handoff` writes the
+integration views. A stage reruns only when the content of its inputs changes.
+`make signoff` has not yet been run from a clean checkout.
