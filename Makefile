@@ -24,8 +24,8 @@ export BUILD_DIR
 # ----------------------------------------------------------------------------
 
 # A stage runs again only when the content of its inputs has changed. Its hash of the inputs is kept
-# beside its database and written once the stage has succeeded. Only contents are hashed, so a
-# build folder keeps its stages when it is moved.
+# beside its database and written once the stage has succeeded and its output exists. Only
+# contents are hashed, so a build folder keeps its stages when it is moved.
 define stage
 	@mkdir -p $(BUILD_DIR)/logs
 	@hash=$$(sha256sum $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
@@ -33,7 +33,7 @@ define stage
 	    echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
 	    rm -f $(BUILD_DIR)/$(1).hash; \
-	    $(4) && echo $$hash > $(BUILD_DIR)/$(1).hash; \
+	    $(4) && [ -f $(3) ] && echo $$hash > $(BUILD_DIR)/$(1).hash; \
 	fi
 endef
 

@@ -49,7 +49,18 @@ Detailed route of this pass (twelve threads, peak 35.4 GB, 2 h 9 min in all)::
     detailed route violations: 0
     antenna violations after detailed route: 0
 
-The stage took 3 h 18 min with global route and its repair.
+The stage took 3 h 18 min with global route and its repair, but it wrote no routed
+database. While it ran, flow/route.tcl was split into flow/groute.tcl and a shorter
+flow/route.tcl for the next runs. OpenROAD reads its script as it goes, so after the
+antenna check it found the end of the new file, skipped fill and write_db, and exited with
+status 0::
+
+    antenna violations after detailed route: 0
+    route rc=0 seconds=11865          (and no build/cqi_engine/route.odb)
+
+The routed result of this pass is therefore lost; its figures above stand as measured. A
+stage's hash is now written only when its output exists, and no flow script is edited while
+a stage runs. The second pass (route2) routes the tie-cell fix.
 
 Against route0 the first iteration left 18,942 markers in place of 22,204, with the M2 wire
 length down from 168,561 to 117,445 um.

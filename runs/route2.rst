@@ -1,0 +1,48 @@
+======================================================
+route2: second pass, with a tie cell for each constant
+======================================================
+
+The second pass ran the whole flow again from the floorplan in build/cqi_tie, with
+repair_tie_fanout in the floorplan script (commit 3e3b473) and the synthesis netlist of place3
+unchanged. Placement, clock tree, scan and repair ran on three threads beside route1.
+
+::
+
+    [INFO RSZ-0042] Inserted 1645 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO RSZ-0042] Inserted 751 tie TIEHIx1_ASAP7_75t_L instances.
+    core 239.382 x 149.580 um at 54%
+    placement:   worst slack max 10.4   tns max 0.0     (ideal clocks)
+    repair:      worst slack max -48.9  worst slack min 9.1  tns max -1492.9
+                 hold buffers in all: 5520, on SRAM inputs: 15
+                 Design area 22283 um^2 62% utilization.
+
+Global route and its repair (flow/groute.tcl of commit 0fb889d), no overflow::
+
+    M2              367194        212898           57.98%
+    M5              951291         89482            9.41%
+    [INFO GRT-0018] Total wirelength: 703611 um
+    0*    | ... |  -64.687 | -565.4 | -4284.0 | 495 | u_egress.rpt_data[3]/D
+    final | 3 | 363 | 13 | 0 | 10 | +0.0% | 10.045 | 0.0 | 0.0 | 0 | u_quant.prd_prod2[3][23]/D
+    [INFO RSZ-0032] Inserted 515 hold buffers.
+    worst slack max -39.4
+    worst slack min 12.6
+    tns max -803.5
+
+========================== ===================== =====================
+At global route            route1                route2
+========================== ===================== =====================
+Before repair, WNS / TNS   -153.0 ps / -111.4 ns -64.7 ps / -4.3 ns
+Failing endpoints          1,809                 495
+After repair, WNS / TNS    -104.8 ps / -26.5 ns  -39.4 ps / -0.8 ns
+Hold                       +14.7 ps              +12.6 ps
+========================== ===================== =====================
+
+The tie fix removes the quantizer's adders from the top of the list. Setup repair reached
++10.0 ps at global route, and the 515 hold buffers that followed took it back to -39.4 ps.
+The worst endpoints are now port paths of the report stream (rpt_ready to rpt_data), whose
+capture registers are clocked 82 ps before the clock's mean arrival, against which the port
+budget is given, and whose input also carries hold buffers. The plan puts the port registers
+of each stream on one branch of the tree, which the flow does not yet do. That is the next
+change to the tree.
+
+Detailed routing of this pass started at 04:50 on ten threads.
