@@ -10,10 +10,12 @@ wideband CQI per codeword with subband and spatial differentials. It is one flat
 ![Placed layout](runs/placed.png)
 
 **Status: not signed off.** The RTL is frozen at commit bf290e0 (see below). The full design
-has been placed, given its clock trees and scan chains, and routed globally without overflow
-(runs cts2 and route1). Detailed routing of the first routed pass, its GDS and the whole
-sign-off run are the open steps, together with a second pass that carries the tie-cell fix of
-the floorplan (run route1). The table below gives the targets against the measured results;
+has been placed, given its clock trees and leaf-ordered scan chains, and routed globally with
+no overflow. The first routed pass (route1) reached a clean detailed route, 0 markers, but its
+database was lost. The second pass (route2, with a tie cell for each constant) is routed
+globally at -39.4 ps setup and +12.6 ps hold at SS and FF, and its detailed route is running.
+GDS, the whole sign-off run in both modes at every corner, and the project's own checks on the
+routed design are still open. The table below gives the targets against the measured results;
 each figure names its run, and runs/runs.csv gives the commit of each run.
 
 | Target | Limit | Measured | Run |
@@ -26,7 +28,9 @@ each figure names its run, and runs/runs.csv gives the commit of each run.
 | Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 84,404 | place3 |
 | Setup at SS, placed with scan, ideal clocks | WNS no worse than -45 ps | +10.1 ps | place3 |
 | Setup and hold after the clock tree and scan | 0 | -38.2 ps setup, +13.3 ps hold (flow, FF margin 15 ps) | cts2 |
-| Setup and hold at global route | 0 | -104.8 ps setup, +14.7 ps hold | route1 |
+| Setup and hold at global route, with repair | 0 | -39.4 ps setup, +12.6 ps hold (TNS -0.8 ns) | route2 |
+| Detailed-route markers | 0 | 0 (database not kept) | route1 |
+| Constraints: sdc, exceptions, constrained (early sign-off run) | pass | pass | early2 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
 | Static IR drop per rail | 3% | not run | |
 | Idle power over full load, TT | at most 14% | 3.41% at placement, no clock tree (estimate) | place1 |
