@@ -46,3 +46,17 @@ of each stream on one branch of the tree, which the flow does not yet do. That i
 change to the tree.
 
 Detailed routing of this pass started at 04:50 on ten threads.
+
+Clock arrival at the port registers on the repaired database (placement parasitics, all 13,019
+scan flops averaging 555.3 ps at SS and 308.1 ps at FF)::
+
+    ch_*   slow: 297 regs, arrival 563.9 .. 642.3 (mean 573.6)
+    ch_*   fast: 297 regs, arrival 297.2 .. 384.2 (mean 304.6)
+    rpt_*  slow: 42 regs, arrival 572.0 .. 577.4 (mean 575.0)
+    rpt_*  fast: 42 regs, arrival 326.2 .. 329.8 (mean 328.4)
+    reg_*  slow: 521 regs, arrival 152.6 .. 160.7 (ctl_clk)
+
+The channel stream's registers spread over 78 ps at SS and 87 ps at FF, more than the 30 ps
+that sign-off allows about the mean on ASAP7. The report stream's are within 6 ps of each
+other but about 20 ps late at both corners. Building each stream's port registers on one
+branch is the change that these figures call for.
