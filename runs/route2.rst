@@ -57,6 +57,10 @@ scan flops averaging 555.3 ps at SS and 308.1 ps at FF)::
     reg_*  slow: 521 regs, arrival 152.6 .. 160.7 (ctl_clk)
 
 The channel stream's registers spread over 78 ps at SS and 87 ps at FF, more than the 30 ps
-that sign-off allows about the mean on ASAP7. The report stream's are within 6 ps of each
+that sign-off allows about the mean on ASAP7. The late ones are the few that also feed clock-gate
+enables (u_ingress.wake 642.3 ps at SS and 384.2 ps at FF, u_pass.flush 347.9 ps and
+u_rst_sync.rst 344.5 ps at FF); the data registers lie within 26 ps (563.9 to 590.1 ps at SS).
+The ungated registers reach the mean through a chain of sixteen BUFx12 delay buffers that the
+tree builder adds to match the gated branches. The report stream's are within 6 ps of each
 other but about 20 ps late at both corners. Building each stream's port registers on one
 branch is the change that these figures call for.
