@@ -87,4 +87,5 @@ shift through every chain, idle ratio, Vt mix). The stages, each saving its data
 build/cqi_engine, are synth, floorplan, pdn, scan-swap, gplace, place, cts, scan (chains
 stitched on the built tree), repair, groute, route, eco and final; `make handoff` writes the
 integration views. A stage reruns only when the content of its inputs changes.
-`make signoff` has not yet been run from a clean checkout.
+The eco stage (flow/eco.tcl) has not yet run on a routed database, and `make signoff` has not
+yet been run from a clean checkout.
