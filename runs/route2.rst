@@ -64,3 +64,14 @@ The ungated registers reach the mean through a chain of sixteen BUFx12 delay buf
 tree builder adds to match the gated branches. The report stream's are within 6 ps of each
 other but about 20 ps late at both corners. Building each stream's port registers on one
 branch is the change that these figures call for.
+
+The scan shift check (scripts/scan_shift_check.py, with its chain-list pattern extended for the
+leaf-step field that the stitch now prints) passed on the netlist of the globally routed
+database, with the 515 hold buffers of global-route repair in place::
+
+    chain 0 length 830: 0 of 33 bits missed
+    chain 15 length 572: 0 of 291 bits missed
+    scan shift check: PASS
+
+Before the pattern fix the check stopped with "0 chains listed, 16 expected" and failed, as a
+check that cannot read its input must.

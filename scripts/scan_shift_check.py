@@ -66,7 +66,8 @@ def cell_models(flow_home, path):
 
 def read_chains(path):
     chains = []
-    pattern = re.compile(r"^chain\s+(\d+)\s+clock\s+(\w+)\s+length\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]")
+    pattern = re.compile(r"^chain\s+(\d+)\s+clock\s+(\w+)\s+length\s+(\d+)\s+(?:leaf steps\s+\d+\s+)?"
+                         r"scan_in\[(\d+)\]\s+scan_out\[(\d+)\]")
     with open(path) as source:
         for line in source:
             match = pattern.match(line)
