@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# vt_recover.tcl
+# LVT cells with setup slack moved to RVT
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+read_views
+read_corners {slow SS fast FF}
+read_db $build/eco.odb
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+file mkdir $build/reports
+
+# The routed database is extracted; a globally routed one (for trials) is estimated from its guides.
+# A swapped cell's nets lose their parasitics, so they are read again after every batch.
+set global_trial [expr {[info exists ::env(VT_PARASITICS)] && $::env(VT_PARASITICS) eq "global"}]
+if {$global_trial} {
+    set_wire_models
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+    write_spef $build/reports/vt_recover.spef
+}
+
+proc refresh_parasitics {} {
+    global global_trial build
+    if {$global_trial} {
+        estimate_parasitics -global_routing
+    } else {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/reports/vt_recover.spef
+        }
+    }
+}
+refresh_parasitics
+
+# ----------------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------------
+
+# The share is counted as the Vt-mix check counts it: standard cells, without fill, decap and taps
+proc vt_share {} {
+    set counts [dict create L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag]} { dict incr counts $tag }
+    }
+    set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+    return [list [expr {100.0 * [dict get $counts R] / $total}] [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+set target_rvt   40.0
+set slack_margin 40.0
+set db [ord::get_db]
+
+# Clock-tree cells keep their flavour: the tree was balanced with them
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP|TIE)} $master]} continue
+    if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} continue
+    set rvt [$db findMaster ${base}_ASAP7_75t_R]
+    if {$rvt eq "NULL"} continue
+    set worst inf
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {abs($slack) > 1e20} continue
+        set worst [expr {min($worst, $slack)}]
+    }
+    if {$worst eq "inf" || $worst < $slack_margin} continue
+    lappend candidates [list $worst $inst $rvt [$inst getMaster]]
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+lassign [vt_share] rvt_share slvt_share
+puts [format "before: RVT %.2f%%, SLVT %.2f%%, %d LVT candidates with at least %.0f ps" \
+    $rvt_share $slvt_share [llength $candidates] $slack_margin]
+
+# ----------------------------------------------------------------------------
+# Swaps in batches, each kept only if setup holds
+# ----------------------------------------------------------------------------
+
+set start_wns  [sta::worst_slack -max]
+set start_hold [sta::worst_slack -min]
+set floor [expr {min($start_wns, 0.0)}]
+puts [format "worst setup slack before: %.1f ps, hold %.1f ps" $start_wns $start_hold]
+
+set batch 4000
+set position 0
+while {$position < [llength $candidates] && $rvt_share < $target_rvt && $batch >= 50} {
+    set chunk [lrange $candidates $position [expr {$position + $batch - 1}]]
+    foreach candidate $chunk {
+        [lindex $candidate 1] swapMaster [lindex $candidate 2]
+    }
+    refresh_parasitics
+    set wns [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    if {$wns < $floor - 0.5 || $hold < $start_hold - 0.5} {
+        foreach candidate $chunk {
+            [lindex $candidate 1] swapMaster [lindex $candidate 3]
+        }
+        refresh_parasitics
+        puts [format "batch of %d at %d undone: worst slack %.1f ps, hold %.1f ps" [llength $chunk] $position $wns $hold]
+        set batch [expr {$batch / 2}]
+        continue
+    }
+    incr position [llength $chunk]
+    lassign [vt_share] rvt_share slvt_share
+    puts [format "batch of %d kept: RVT %.2f%%, worst slack %.1f ps, hold %.1f ps" [llength $chunk] $rvt_share $wns $hold]
+}
+
+lassign [vt_share] rvt_share slvt_share
+puts [format "after: RVT %.2f%%, SLVT %.2f%%" $rvt_share $slvt_share]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $build/vt.odb
