@@ -75,3 +75,16 @@ database, with the 515 hold buffers of global-route repair in place::
 
 Before the pattern fix the check stopped with "0 chains listed, 16 expected" and failed, as a
 check that cannot read its input must.
+
+The idle-ratio check (scripts/idle_ratio.py) could not run on the same netlist. Its gate-level
+simulation built in 9.3 minutes and ran both windows, but OpenSTA stopped reading the busy
+window's SAIF at the first net of a wrapped operator::
+
+    (_074897_/_000_ (T0 46722284) (T1 220472) (TZ 0) (TX 0) (TB 0) (TC 1))
+    [ERROR STA-0169] .../idle_ratio/busy.saif line 79055,
+    IDLE RATIO FAIL the power analysis did not finish
+
+The netlist keeps the wrapped operators' net names with a slash, which SAIF takes as its
+hierarchy divider. Escaping the slash in the SAIF (a trial, not kept) gave the same error. The
+check therefore fails on every netlist of the wrapped-operator synthesis until those names are
+mapped; its last figure, 3.41%, is from the flat trial placement (place1).
