@@ -34,7 +34,7 @@ each figure names its run, and runs/runs.csv gives the commit of each run.
 | Scan shift through every chain | pass | pass on the global-route netlist | scan2 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
 | Static IR drop per rail | 3% | not run | |
-| Idle power over full load, TT | at most 14% | 3.41% at placement, no clock tree (estimate) | place1 |
+| Idle power over full load, TT | at most 14% | 3.41% on the flat trial placement, no clock tree (estimate); the check fails on the wrapped-operator netlist (SAIF names with a slash) | place1, idle2 |
 | Vt mix | RVT at least 35%, SLVT at most 25% | 7.23% RVT, 0.78% SLVT at global route (fails); 41.83% RVT after the recovery trial, not yet in the flow | vt1 |
 | DRC and LVS | clean | not run | |
 
