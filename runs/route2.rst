@@ -45,7 +45,16 @@ budget is given, and whose input also carries hold buffers. The plan puts the po
 of each stream on one branch of the tree, which the flow does not yet do. That is the next
 change to the tree.
 
-Detailed routing of this pass started at 04:50 on ten threads.
+Detailed routing of this pass (flow/route.tcl, ten threads, peak 32.5 GB) took 2 h 10 min::
+
+    markers after each iteration: 19325, 1848, 874, 15, 7, 7, 0
+    detailed route violations: 0
+    antenna violations after detailed route: 0
+
+The final views were written straight from the routed database, without the eco stage, by
+flow/final.tcl (33 s): build/cqi_tie/final.odb, .def, .v and a GDS of 144 MB streamed with
+the platform's layer map, the fakeram macros left as black boxes. runs/routed.png is its
+picture. The whole sign-off run on it was started at 07:08.
 
 Clock arrival at the port registers on the repaired database (placement parasitics, all 13,019
 scan flops averaging 555.3 ps at SS and 308.1 ps at FF)::

@@ -18,3 +18,4 @@ early2,0fb889d,signoff --early on the route2 global-route database,,,,,,,,lock p
 scan2,a782eba,scan shift check on the route2 global-route netlist,,,,,,,,16 chains; PASS; netlist written from grouted.odb (not the final netlist)
 vt1,6437ae3,Vt recovery trial on the route2 global-route database,-39.3,,12.7,,,,,RVT 7.23% -> 41.83%; SLVT 0.78%; setup and hold unchanged; not yet a flow stage
 idle2,afe51d4,idle-ratio check on the route2 global-route netlist,,,,,,,,FAIL: STA-0169 on SAIF net names with a slash (wrapped operators); no figure
+route2dr,0fb889d,detailed route + final views (tie fix; build/cqi_tie),,,,0,0,,,0 markers after 7 iterations (2 h 10 min); GDS written without the eco stage; whole sign-off run started

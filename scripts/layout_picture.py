@@ -3,7 +3,7 @@
 # PNG of a placed or routed DEF
 # ----------------------------------------------------------------------------
 
-# Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE.def -rd png=FILE.png
+# Run as: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE.def -rd png=FILE.png
 
 import os
 

@@ -7,16 +7,15 @@ successive-cancellation receiver, maps SINR to mutual information, and reports a
 wideband CQI per codeword with subband and spatial differentials. It is one flat block,
 `cqi_engine`, with six SRAM macros, on the ASAP7 kit at 1.125 GHz.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit bf290e0 (see below). The full design
-has been placed, given its clock trees and leaf-ordered scan chains, and routed globally with
-no overflow. The first routed pass (route1) reached a clean detailed route, 0 markers, but its
-database was lost. The second pass (route2, with a tie cell for each constant) is routed
-globally at -39.4 ps setup and +12.6 ps hold at SS and FF, and its detailed route is running.
-GDS, the whole sign-off run in both modes at every corner, and the project's own checks on the
-routed design are still open. The table below gives the targets against the measured results;
-each figure names its run, and runs/runs.csv gives the commit of each run.
+**Status: not signed off.** The RTL is frozen at commit bf290e0 (see below). The second
+routed pass (route2, with a tie cell for each constant) is routed to GDS: detailed routing
+ended with 0 markers and 0 antenna violations, and the picture above is its final layout.
+Its timing after routing, the whole sign-off run in both modes at every corner, and the own
+checks on the final netlist are still open; the sign-off run was started on it. The table
+below gives the targets against the measured results; each figure names its run, and
+runs/runs.csv gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +28,7 @@ each figure names its run, and runs/runs.csv gives the commit of each run.
 | Setup at SS, placed with scan, ideal clocks | WNS no worse than -45 ps | +10.1 ps | place3 |
 | Setup and hold after the clock tree and scan | 0 | -38.2 ps setup, +13.3 ps hold (flow, FF margin 15 ps) | cts2 |
 | Setup and hold at global route, with repair | 0 | -39.4 ps setup, +12.6 ps hold (TNS -0.8 ns) | route2 |
-| Detailed-route markers | 0 | 0 (database not kept) | route1 |
+| Detailed-route markers | 0 | 0, GDS written | route2 |
 | Constraints: sdc, exceptions, constrained (early sign-off run) | pass | pass | early2 |
 | Scan shift through every chain | pass | pass on the global-route netlist | scan2 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
