@@ -97,3 +97,8 @@ The netlist keeps the wrapped operators' net names with a slash, which SAIF take
 hierarchy divider. Escaping the slash in the SAIF (a trial, not kept) gave the same error. The
 check therefore fails on every netlist of the wrapped-operator synthesis until those names are
 mapped; its last figure, 3.41%, is from the flat trial placement (place1).
+
+Own checks on the final netlist and database of this pass::
+
+    scan shift check: PASS            (16 chains, scripts/scan_shift_check.py on final.v)
+    VT MIX FAIL RVT 7.23% under 35%   (LVT 92.00%, SLVT 0.78%; flow/vt_recover.tcl not yet run)

@@ -19,3 +19,4 @@ scan2,a782eba,scan shift check on the route2 global-route netlist,,,,,,,,16 chai
 vt1,6437ae3,Vt recovery trial on the route2 global-route database,-39.3,,12.7,,,,,RVT 7.23% -> 41.83%; SLVT 0.78%; setup and hold unchanged; not yet a flow stage
 idle2,afe51d4,idle-ratio check on the route2 global-route netlist,,,,,,,,FAIL: STA-0169 on SAIF net names with a slash (wrapped operators); no figure
 route2dr,0fb889d,detailed route + final views (tie fix; build/cqi_tie),,,,0,0,,,0 markers after 7 iterations (2 h 10 min); GDS written without the eco stage; whole sign-off run started
+scan3,dbd4bb7,own checks on the route2 final netlist,,,,,,,,scan shift PASS (16 chains); Vt mix FAIL 7.23% RVT

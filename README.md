@@ -30,11 +30,11 @@ runs/runs.csv gives the commit of each run.
 | Setup and hold at global route, with repair | 0 | -39.4 ps setup, +12.6 ps hold (TNS -0.8 ns) | route2 |
 | Detailed-route markers | 0 | 0, GDS written | route2 |
 | Constraints: sdc, exceptions, constrained (early sign-off run) | pass | pass | early2 |
-| Scan shift through every chain | pass | pass on the global-route netlist | scan2 |
+| Scan shift through every chain | pass | pass on the final netlist | scan3 |
 | Setup and hold at SS and FF, routed | 0 | not run | |
 | Static IR drop per rail | 3% | not run | |
 | Idle power over full load, TT | at most 14% | 3.41% on the flat trial placement, no clock tree (estimate); the check fails on the wrapped-operator netlist (SAIF names with a slash) | place1, idle2 |
-| Vt mix | RVT at least 35%, SLVT at most 25% | 7.23% RVT, 0.78% SLVT at global route (fails); 41.83% RVT after the recovery trial, not yet in the flow | vt1 |
+| Vt mix | RVT at least 35%, SLVT at most 25% | 7.23% RVT, 0.78% SLVT on the final database (fails); 41.83% RVT after the recovery trial at global route, not yet in the flow | scan3, vt1 |
 | DRC and LVS | clean | not run | |
 
 Figures that rest on the SRAM macros use their typical-only Liberty and are estimates.
