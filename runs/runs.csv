@@ -20,3 +20,4 @@ vt1,6437ae3,Vt recovery trial on the route2 global-route database,-39.3,,12.7,,,
 idle2,afe51d4,idle-ratio check on the route2 global-route netlist,,,,,,,,FAIL: STA-0169 on SAIF net names with a slash (wrapped operators); no figure
 route2dr,0fb889d,detailed route + final views (tie fix; build/cqi_tie),,,,0,0,,,0 markers after 7 iterations (2 h 10 min); GDS written without the eco stage; whole sign-off run started
 scan3,dbd4bb7,own checks on the route2 final netlist,,,,,,,,scan shift PASS (16 chains); Vt mix FAIL 7.23% RVT
+signoff1,bc29613,whole sign-off run on route2 (not ended when recorded),,,-7.4,,,,,setup PASS both modes SS/TT/FF; hold/FF -7.4 ps on 7 endpoints; lvs gatesim power electrical equiv PASS; structure and crossings FAIL (configuration)
