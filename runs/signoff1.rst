@@ -4,8 +4,8 @@ signoff1: whole sign-off run on route2, first lines
 
 ``signoff run signoff/cqi_engine.toml -D build=build/cqi_tie -j 8 --out build/signoff_tie`` was
 started at 07:08 on the final views of route2 (no eco stage). The run had not ended when this
-record was written, so it has no verdict and no report.json yet; drc, ir, clocks, mutants and
-the remaining groups were still running. The lines printed by then::
+record was written, so it has no verdict and no report.json yet; drc, clocks, mutants and the
+remaining groups were still running. The lines printed by then::
 
     PASS  lock         2 of 2 items passed
     PASS  size         2 of 2 items passed
@@ -33,6 +33,8 @@ the remaining groups were still running. The lines printed by then::
                7 of 26436 endpoints miss, by 0.0272 ns in all
           fail hold/shift/FF: the same paths
     PASS  corners      11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD at the 168 points of power.sources
 
 Setup passes in both modes at SS, TT and FF on the routed, extracted layout. The misses seen
 so far and their causes:

@@ -32,7 +32,7 @@ runs/runs.csv gives the commit of each run.
 | Constraints: sdc, exceptions, constrained (early sign-off run) | pass | pass | early2 |
 | Scan shift through every chain | pass | pass on the final netlist | scan3 |
 | Setup and hold at SS, TT and FF, routed and extracted (sign-off) | 0 | setup met in both modes; hold -7.4 ps at FF on 7 endpoints | signoff1 |
-| Static IR drop per rail | 3% | not run | |
+| Static IR drop per rail | 3% | pass (feed points at the assumed M8 pitch) | signoff1 |
 | Idle power over full load, TT | at most 14% | 3.41% on the flat trial placement, no clock tree (estimate); the check fails on the wrapped-operator netlist (SAIF names with a slash) | place1, idle2 |
 | Vt mix | RVT at least 35%, SLVT at most 25% | 7.23% RVT, 0.78% SLVT on the final database (fails); 41.83% RVT after the recovery trial at global route, not yet in the flow | scan3, vt1 |
 | DRC and LVS | clean | LVS pass; DRC still running when recorded | signoff1 |
