@@ -94,7 +94,7 @@ cts: place
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/cts.log flow/cts.tcl)
 
 scan: cts
-	$(call stage,scan,$(BUILD_DIR)/cts.odb flow/scan_stitch.tcl $(SETUP),$(BUILD_DIR)/scan.odb,\
+	$(call stage,scan,$(BUILD_DIR)/cts.odb flow/scan_stitch.tcl flow/clock_taps.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/scan.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/scan_stitch.log flow/scan_stitch.tcl)
 
 repair: scan

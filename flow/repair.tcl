@@ -31,8 +31,13 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 # The first flop of each chain takes scan_in and the last drives scan_out, ports that the
-# specification times in func mode, so the chains make new port registers. Those beyond the window get taps as in the tree stage
-# (flow/clock_taps.tcl).
+# specification times in func mode, so the chains make new port registers; the scan stage chose
+# them near the mean arrival. Port registers still beyond the window get taps as in the tree stage
+# (flow/clock_taps.tcl). A tap stands beside its source net's driver and drives the wire to its
+# group: the tap of u_ch_buffer.void_flag drove 85.7 um of wire and missed clock slew at sign-off
+# (73.6 ps at TT, signoff6), where one of 65.8 um passed, so this stage takes source nets within
+# 70 um of a group.
+set port_radius 70.0
 sta::find_timing_cmd 0
 report_port_registers "after stitching"
 tap_port_registers

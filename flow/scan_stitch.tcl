@@ -4,8 +4,10 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/clock_taps.tcl
 
 read_views
+read_corners {slow SS fast FF}
 read_db $build/cts.odb
 
 set block [ord::get_db_block]
@@ -226,19 +228,103 @@ foreach port {clk ctl_clk} {
     foreach strip [split_by_count $units [dict get $chains_of $port]] {
         set halves [split_by_count $strip 2]
         set order [concat [serpentine [lindex $halves 0] -decreasing] [serpentine [lindex $halves 1] -increasing]]
-        set members {}
-        set leaves 0
-        set previous ""
-        foreach unit $order {
-            lappend members {*}[lindex $unit 2]
-            if {[lindex $unit 3] ne $previous} { incr leaves }
-            set previous [lindex $unit 3]
-        }
-        lappend chains [list [lindex $order 0 0] $port $members $leaves]
+        lappend chains [list [lindex $order 0 0] $port $order]
     }
 }
 # clk chains take indices 0 to 14 from west to east; the ctl_clk chain comes last
 set chains [concat [lsort -real -index 0 [lrange $chains 0 end-1]] [lrange $chains end end]]
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# The specification times scan_in and scan_out in func mode, so the first and last flop of each
+# chain are port registers, held with the others within 44.45 ps of their clock's mean arrival.
+# A chain that starts or ends on a register behind a late inferred clock gate cannot be tapped
+# back to the mean (signoff6: thresh[153], the last flop of chain 10, 80.7 ps after the mean at
+# SS, behind the gate _000358_). Each chain therefore starts and ends on the flop nearest its
+# place in the order whose clock arrives within end_window of the mean of the built tree's port
+# registers at both corners, by the tree's placement-parasitics timing.
+set end_window  12.0
+set end_reach   400
+
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_wire_models
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+sta::find_timing_cmd 0
+
+set end_means [dict create]
+dict for {clock registers} [port_register_arrivals] {
+    dict set end_means $clock [list [mean [lmap register $registers {lindex $register 1}]] \
+                                    [mean [lmap register $registers {lindex $register 2}]]]
+    puts [format "port registers of the built tree, %s: %d, mean %.1f ps slow, %.1f ps fast" \
+        $clock [llength $registers] {*}[dict get $end_means $clock]]
+}
+
+proc end_error {unit clock} {
+    global end_means
+    lassign [dict get $end_means $clock] slow_mean fast_mean
+    set pin [sta::find_pin [[lindex $unit 2 0] getName]/CLK]
+    return [expr {max(abs([arrival $pin slow] - $slow_mean), abs([arrival $pin fast] - $fast_mean))}]
+}
+
+# The index, within the first end_reach units, of the first single-flop unit within end_window of
+# the means, or else of the nearest to them
+proc end_choice {order clock} {
+    global end_window end_reach
+    set best -1
+    set best_error inf
+    set index 0
+    foreach unit [lrange $order 0 [expr {$end_reach - 1}]] {
+        if {[llength [lindex $unit 2]] == 1} {
+            set error [end_error $unit $clock]
+            if {$error <= $end_window} { return [list $index $error] }
+            if {$error < $best_error} {
+                set best $index
+                set best_error $error
+            }
+        }
+        incr index
+    }
+    if {$best < 0} { error "no single flop among the first $end_reach units of a chain" }
+    return [list $best $best_error]
+}
+
+proc with_chosen_ends {order clock label} {
+    set head_error [end_error [lindex $order 0] $clock]
+    lassign [end_choice $order $clock] head error
+    set order [concat [lrange $order $head $head] [lreplace $order $head $head]]
+    set tail_error [end_error [lindex $order end] $clock]
+    set reversed [lreverse [lrange $order 1 end]]
+    lassign [end_choice $reversed $clock] tail tail_chosen
+    set reversed [concat [lrange $reversed $tail $tail] [lreplace $reversed $tail $tail]]
+    set order [concat [lrange $order 0 0] [lreverse $reversed]]
+    puts [format "%s: first flop %s, unit %d (%.1f ps from the means, %.1f before); last flop %s, unit %d from the end (%.1f ps, %.1f before)" \
+        $label [[lindex $order 0 2 0] getName] $head $error $head_error \
+        [[lindex $order end 2 0] getName] $tail $tail_chosen $tail_error]
+    return $order
+}
+
+set index 0
+set ended {}
+foreach chain $chains {
+    lassign $chain x port order
+    set order [with_chosen_ends $order $port "chain [format %2d $index]"]
+    set members {}
+    set leaves 0
+    set previous ""
+    foreach unit $order {
+        lappend members {*}[lindex $unit 2]
+        if {[lindex $unit 3] ne $previous} { incr leaves }
+        set previous [lindex $unit 3]
+    }
+    lappend ended [list $x $port $members $leaves]
+    incr index
+}
+set chains $ended
 
 # ----------------------------------------------------------------------------
 # Stitching
