@@ -199,10 +199,14 @@ vt-mix: final
 # them run even after a failure, and any failure fails the target.
 PROJECT_CHECKS = reset-check check-floorplan scan-check idle-ratio vt-mix
 
+# SIGNOFF_ARGS passes more options to the sign-off command, such as --record after a change that
+# moves the recorded figures
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(NUM_CORES) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(NUM_CORES) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
