@@ -18,11 +18,6 @@ read_db $build/route.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
-
 file mkdir $build/reports
 
 # Parasitics come from the router's wires, extracted with the platform's rules, for both corners.
@@ -38,6 +33,16 @@ proc refresh_parasitics {} {
     }
 }
 refresh_parasitics
+
+# The SDC is read on the extracted wires: its port budgets count from the register that
+# at_mean_arrival finds at the mean clock arrival when the SDC is read, and on a database without
+# wire parasitics that register lay about 50 ps after the true mean at SS, so inputs' hold looked
+# 50 ps better in the flow than at sign-off (route6: ch_tdata[8] to u_ingress.tail_data[8], +40.1 ps
+# in the flow and -8.4 ps in signoff7; -7.4 ps with the SDC read after the SPEF).
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 
 puts "before the ECO:"
 report_worst_slack -max -digits 1

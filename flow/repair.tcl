@@ -14,14 +14,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The flow times scan_en and test_mode free, so the shift paths from QN to SI also get hold repair.
-# Sign-off's modes fix both by case analysis. Port budgets follow the built tree.
+# Sign-off's modes fix both by case analysis. Port budgets follow the built tree, and the SDC is
+# read on placement parasitics, so that they count from the register truly at the mean clock
+# arrival (flow/eco.tcl).
+set_wire_models
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-set_wire_models
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -38,9 +40,108 @@ report_worst_slack -min -digits 1
 # (73.6 ps at TT, signoff6), where one of 65.8 um passed, so this stage takes source nets within
 # 70 um of a group.
 set port_radius 70.0
+
+# Each port register's offset from its clock's mean, the larger of the two corners'
+proc port_register_errors {} {
+    set errors {}
+    dict for {clock registers} [port_register_arrivals] {
+        set slow_mean [mean [lmap register $registers {lindex $register 1}]]
+        set fast_mean [mean [lmap register $registers {lindex $register 2}]]
+        foreach register $registers {
+            lassign $register pin slow fast
+            dict set errors "[[sta::sta_to_db_inst [$pin instance]] getName]/CLK" [expr {max(abs($slow - $slow_mean), abs($fast - $fast_mean))}]
+        }
+    }
+    return $errors
+}
+
+proc sinks_of {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 sta::find_timing_cmd 0
 report_port_registers "after stitching"
+set errors_before [port_register_errors]
+set nets_before {}
+foreach name [dict keys $errors_before] {
+    dict set nets_before $name [[[$block findInst [string range $name 0 end-4]] findITerm CLK] getNet]
+}
+set insts_before {}
+foreach inst [$block getInsts] { dict set insts_before [$inst getName] 1 }
+
 tap_port_registers
+estimate_parasitics -placement
+sta::find_timing_cmd 0
+
+# A tap is chosen on the overhead measured at its first source net; where the second choice is
+# another net, the buffer stands beside another driver and that overhead no longer holds. On route6
+# the tap of last_sent's group predicted 16.1 ps from the means and measured 31.7 ps early (32.1 ps
+# late before), and sign-off found it 44.8 ps early at SS (signoff7). Each tap of this stage is
+# therefore measured once placed, and undone unless its group ends port_gain nearer the means than
+# before (that tap, measured, gained 0.2 ps by swapping sides).
+set port_gain 5.0
+set errors_after [port_register_errors]
+set undone 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] || ![string match *__port_tap* $name]} continue
+    set tap_net [[$inst findITerm Y] getNet]
+    set sinks [sinks_of $tap_net]
+    set before [tcl::mathfunc::max {*}[lmap iterm $sinks {dict get $errors_before [pin_name $iterm]}]]
+    set after  [tcl::mathfunc::max {*}[lmap iterm $sinks {dict get $errors_after [pin_name $iterm]}]]
+    set originals [lmap iterm $sinks {dict get $nets_before [pin_name $iterm]}]
+    set gone 0
+    foreach net $originals {
+        if {[$block findNet [$net getName]] eq "NULL"} { set gone 1 }
+    }
+    if {$after <= $before - $port_gain || $gone} {
+        puts [format "port tap %-48s kept: %.1f ps from the means, %.1f before" $name $after $before]
+        continue
+    }
+    foreach iterm $sinks original $originals {
+        $iterm disconnect
+        $iterm connect $original
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tap_net
+    incr undone
+    puts [format "port tap %-48s undone: %.1f ps from the means, %.1f before" $name $after $before]
+}
+puts "port taps of this stage undone: $undone"
+
+# A tap stands beside its source net's driver, so its own net carries the wire to its registers.
+# Over tap_reach, that wire alone sets the clock slew at the registers: the tree stage's tap of
+# u_ingress.wake drives 88.0 um to one register, and gave 76.5 ps of clock slew at TT in signoff7
+# (limit 60), under 60 in signoff6 with the same placement. Such a buffer moves to halfway between
+# the source driver and its registers' centre, which halves each wire.
+set tap_reach 50.0
+set moved_taps 0
+foreach inst [$block getInsts] {
+    if {![string match *__port_tap* [$inst getName]]} continue
+    lassign [$inst getLocation] bx by
+    set sinks [sinks_of [[$inst findITerm Y] getNet]]
+    set reach 0.0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, hypot($x - $bx, $y - $by) / $dbu)}]
+    }
+    if {$reach <= $tap_reach} continue
+    lassign [driver_location [[$inst findITerm A] getNet]] dx dy
+    lassign [sink_centre $sinks] cx cy
+    $inst setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
+    incr moved_taps
+    puts [format "port tap %-48s %.1f um from its farthest register: moved halfway" [$inst getName] $reach]
+}
+puts "port taps moved: $moved_taps"
+
 detailed_placement
 estimate_parasitics -placement
 sta::find_timing_cmd 0

@@ -243,17 +243,20 @@ set chains [concat [lsort -real -index 0 [lrange $chains 0 end-1]] [lrange $chai
 # A chain that starts or ends on a register behind a late inferred clock gate cannot be tapped
 # back to the mean (signoff6: thresh[153], the last flop of chain 10, 80.7 ps after the mean at
 # SS, behind the gate _000358_). Each chain therefore starts and ends on the flop nearest its
-# place in the order whose clock arrives within end_window of the mean of the built tree's port
-# registers at both corners, by the tree's placement-parasitics timing.
+# natural end, within end_radius, whose clock arrives within end_window of the mean of the built
+# tree's port registers at both corners, by the tree's placement-parasitics timing; failing that,
+# on the one within end_radius nearest the means. The radius keeps the port's wire and the step
+# back into the chain short: ends taken up to 357 units down the chain (signoff7) drove long scan_in
+# wires; within 80 um, every end of the built tree of route5 lies within 23 ps of the means.
 set end_window  12.0
-set end_reach   400
+set end_radius  80.0
 
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
 set_wire_models
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 sta::find_timing_cmd 0
 
 set end_means [dict create]
@@ -271,40 +274,41 @@ proc end_error {unit clock} {
     return [expr {max(abs([arrival $pin slow] - $slow_mean), abs([arrival $pin fast] - $fast_mean))}]
 }
 
-# The index, within the first end_reach units, of the first single-flop unit within end_window of
-# the means, or else of the nearest to them
+# {index error distance} of the chosen end among the units of an order, counted from its start
 proc end_choice {order clock} {
-    global end_window end_reach
-    set best -1
-    set best_error inf
+    global end_window end_radius
+    lassign [lrange [lindex $order 0] 4 5] x0 y0
+    set near {}
     set index 0
-    foreach unit [lrange $order 0 [expr {$end_reach - 1}]] {
-        if {[llength [lindex $unit 2]] == 1} {
-            set error [end_error $unit $clock]
-            if {$error <= $end_window} { return [list $index $error] }
-            if {$error < $best_error} {
-                set best $index
-                set best_error $error
-            }
+    foreach unit $order {
+        lassign [lrange $unit 4 5] x y
+        set distance [expr {hypot($x - $x0, $y - $y0)}]
+        if {[llength [lindex $unit 2]] == 1 && $distance <= $end_radius} {
+            lappend near [list $index [end_error $unit $clock] $distance]
         }
         incr index
     }
-    if {$best < 0} { error "no single flop among the first $end_reach units of a chain" }
-    return [list $best $best_error]
+    if {![llength $near]} { return [list 0 [end_error [lindex $order 0] $clock] 0.0] }
+    set inside {}
+    foreach candidate $near {
+        if {[lindex $candidate 1] <= $end_window} { lappend inside $candidate }
+    }
+    if {[llength $inside]} { return [lindex [lsort -real -index 2 $inside] 0] }
+    return [lindex [lsort -real -index 1 $near] 0]
 }
 
 proc with_chosen_ends {order clock label} {
     set head_error [end_error [lindex $order 0] $clock]
-    lassign [end_choice $order $clock] head error
+    lassign [end_choice $order $clock] head error head_distance
     set order [concat [lrange $order $head $head] [lreplace $order $head $head]]
     set tail_error [end_error [lindex $order end] $clock]
     set reversed [lreverse [lrange $order 1 end]]
-    lassign [end_choice $reversed $clock] tail tail_chosen
+    lassign [end_choice $reversed $clock] tail tail_chosen tail_distance
     set reversed [concat [lrange $reversed $tail $tail] [lreplace $reversed $tail $tail]]
     set order [concat [lrange $order 0 0] [lreverse $reversed]]
-    puts [format "%s: first flop %s, unit %d (%.1f ps from the means, %.1f before); last flop %s, unit %d from the end (%.1f ps, %.1f before)" \
-        $label [[lindex $order 0 2 0] getName] $head $error $head_error \
-        [[lindex $order end 2 0] getName] $tail $tail_chosen $tail_error]
+    puts [format "%s: first flop %s, %.1f um away (%.1f ps from the means, %.1f before); last flop %s, %.1f um away (%.1f ps, %.1f before)" \
+        $label [[lindex $order 0 2 0] getName] $head_distance $error $head_error \
+        [[lindex $order end 2 0] getName] $tail_distance $tail_chosen $tail_error]
     return $order
 }
 
@@ -330,9 +334,33 @@ set chains $ended
 # Stitching
 # ----------------------------------------------------------------------------
 
-# An input port may have gained a buffer at placement; the chain starts behind it
+# The chain starts behind the port's input buffer. A scan_in that reads nothing until now has none
+# from placement, and sign-off wants a buffer at each port that switches (signoff7: scan_in[9],
+# [11] and [13] drove a flop's SI directly); it gets one beside its pin, as placement gives the
+# other inputs.
 proc scan_input_net {name} {
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    global block
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {![llength $loads]} {
+        set base [string map {[ _ ] {}} $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${base}_input"]
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $block "${base}_buffered"]
+        [$buffer findITerm Y] connect $output
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        return $output
+    }
     for {set depth 0} {$depth < 8} {incr depth} {
         set loads {}
         foreach iterm [$net getITerms] {

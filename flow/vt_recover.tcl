@@ -11,11 +11,6 @@ read_db $build/eco.odb
 
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
-
 file mkdir $build/reports
 
 # The routed database is extracted; a globally routed one (for trials) is estimated from its guides.
@@ -40,6 +35,13 @@ proc refresh_parasitics {} {
     }
 }
 refresh_parasitics
+
+# The SDC is read on the wires' parasitics, so that its port budgets count from the register truly
+# at the mean clock arrival (flow/eco.tcl)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Candidates
