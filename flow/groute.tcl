@@ -47,8 +47,10 @@ puts "global route overflow: 0"
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Slew is repaired with 10% to spare: one 116-load net (place16460) read 0.321 to 0.325 ns at FF
+# at sign-off against the library's 0.32 (signoff7), and passed just under it on route5's views.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 
 global_route -start_incremental
 detailed_placement
