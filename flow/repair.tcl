@@ -70,9 +70,38 @@ proc pin_name {iterm} {
 sta::find_timing_cmd 0
 report_port_registers "after stitching"
 set errors_before [port_register_errors]
+# Each port register's clock net by name, and each tap of the tree stage as {master x y source}:
+# tap_port_registers removes a tap whose registers have all moved, and an undone tap restores it
 set nets_before {}
+set old_taps {}
 foreach name [dict keys $errors_before] {
-    dict set nets_before $name [[[$block findInst [string range $name 0 end-4]] findITerm CLK] getNet]
+    set net [[[$block findInst [string range $name 0 end-4]] findITerm CLK] getNet]
+    dict set nets_before $name [$net getName]
+    if {[string match *__port_tap*__clock [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set tap [$iterm getInst]
+            dict set old_taps [$net getName] [list [$tap getName] [[$tap getMaster] getName] \
+                {*}[$tap getLocation] [[[$tap findITerm A] getNet] getName]]
+        }
+    }
+}
+
+# The clock net of that name, made again as the tree stage left it if it has gone
+proc restored_net {name} {
+    global block old_taps
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { return $net }
+    lassign [dict get $old_taps $name] tap_name master x y source
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] $tap_name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect [$block findNet $source]
+    [$tap findITerm Y] connect $net
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    puts "port tap $tap_name of the tree stage restored"
+    return $net
 }
 set insts_before {}
 foreach inst [$block getInsts] { dict set insts_before [$inst getName] 1 }
@@ -97,16 +126,12 @@ foreach inst [$block getInsts] {
     set sinks [sinks_of $tap_net]
     set before [tcl::mathfunc::max {*}[lmap iterm $sinks {dict get $errors_before [pin_name $iterm]}]]
     set after  [tcl::mathfunc::max {*}[lmap iterm $sinks {dict get $errors_after [pin_name $iterm]}]]
-    set originals [lmap iterm $sinks {dict get $nets_before [pin_name $iterm]}]
-    set gone 0
-    foreach net $originals {
-        if {[$block findNet [$net getName]] eq "NULL"} { set gone 1 }
-    }
-    if {$after <= $before - $port_gain || $gone} {
+    if {$after <= $before - $port_gain} {
         puts [format "port tap %-48s kept: %.1f ps from the means, %.1f before" $name $after $before]
         continue
     }
-    foreach iterm $sinks original $originals {
+    foreach iterm $sinks {
+        set original [restored_net [dict get $nets_before [pin_name $iterm]]]
         $iterm disconnect
         $iterm connect $original
     }
