@@ -117,7 +117,7 @@ eco: route
 
 # LVT cells with setup slack move to RVT; a swap keeps the footprint, so the routing stands
 vt: eco
-	$(call stage,vt,$(BUILD_DIR)/eco.odb flow/vt_recover.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/vt.odb,\
+	$(call stage,vt,$(BUILD_DIR)/eco.odb flow/vt_recover.tcl flow/clock_taps.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/vt.odb,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/vt_recover.log flow/vt_recover.tcl)
 
 # The final views start from the routed database and take the vt stage's masters

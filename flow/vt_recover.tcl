@@ -159,6 +159,97 @@ while {$position < [llength $candidates] && $rvt_share < $target_rvt && $batch >
 
 lassign [vt_share] rvt_share slvt_share
 puts [format "after: RVT %.2f%%, SLVT %.2f%%" $rvt_share $slvt_share]
+
+# ----------------------------------------------------------------------------
+# Port registers against the mean of all registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each port register within 44.45 ps of the mean clock arrival of all the clock's
+# registers, the same mean that the port budgets count from; the tree and repair stages aim at the
+# port registers' own mean, which lay 21.7 ps earlier at SS on route7. There, the 11 registers on
+# the tree-stage tap rpt_data[5]$_SDFFE_PP0P___port_tap came out 44.3 to 46.3 ps early at SS
+# (signoff8: last_sent, 7 of 367 over). On the extracted wires, a port register beyond
+# port_eco_window before that mean at either corner gets its clock net's driver, a port tap, moved
+# from LVT to RVT, whose longer delay brings the group later; the swap stays only where the group
+# ends nearer the means and no register of the clock's port registers ends beyond the window late.
+source flow/clock_taps.tcl
+set port_eco_window 40.0
+
+proc register_means {} {
+    set sums {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set pin [sta::find_pin [$inst getName]/CLK]
+        set clock [clock_of $pin slow]
+        if {$clock eq ""} continue
+        dict lappend sums $clock [list [arrival $pin slow] [arrival $pin fast]]
+    }
+    set means {}
+    dict for {clock times} $sums {
+        dict set means $clock [list [mean [lmap time $times {lindex $time 0}]] [mean [lmap time $times {lindex $time 1}]]]
+    }
+    return $means
+}
+
+# {pin clock early late} for each port register: its offsets from the means, the larger early and late
+proc port_offsets {} {
+    set means [register_means]
+    set offsets {}
+    dict for {clock registers} [port_register_arrivals] {
+        lassign [dict get $means $clock] slow_mean fast_mean
+        foreach register $registers {
+            lassign $register pin slow fast
+            set early [expr {max($slow_mean - $slow, $fast_mean - $fast)}]
+            set late  [expr {max($slow - $slow_mean, $fast - $fast_mean)}]
+            lappend offsets [list $pin $clock $early $late]
+        }
+    }
+    return $offsets
+}
+
+proc worst_offsets {offsets} {
+    set early 0.0
+    set late 0.0
+    foreach offset $offsets {
+        set early [expr {max($early, [lindex $offset 2])}]
+        set late  [expr {max($late, [lindex $offset 3])}]
+    }
+    return [list $early $late]
+}
+
+set offsets [port_offsets]
+lassign [worst_offsets $offsets] early late
+puts [format "port registers from the mean of all registers: %.1f ps early, %.1f ps late at worst" $early $late]
+set taps {}
+foreach offset $offsets {
+    lassign $offset pin clock register_early register_late
+    if {$register_early <= $port_eco_window} continue
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set taps [[$iterm getInst] getName] 1 }
+    }
+}
+foreach name [dict keys $taps] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![string match *__port_tap* $name] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        puts "port registers early behind $name ($master): not a port tap in LVT, left"
+        continue
+    }
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    refresh_parasitics
+    lassign [worst_offsets [port_offsets]] new_early new_late
+    if {$new_late > $port_eco_window || max($new_early, $new_late) >= max($early, $late)} {
+        $inst swapMaster [$db findMaster $master]
+        refresh_parasitics
+        puts [format "port tap %s to RVT undone: %.1f ps early, %.1f ps late" $name $new_early $new_late]
+        continue
+    }
+    puts [format "port tap %s to RVT: %.1f ps early, %.1f ps late at worst" $name $new_early $new_late]
+    set early $new_early
+    set late $new_late
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
