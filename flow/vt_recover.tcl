@@ -182,6 +182,7 @@ proc register_means {} {
         set pin [sta::find_pin [$inst getName]/CLK]
         set clock [clock_of $pin slow]
         if {$clock eq ""} continue
+        if {[arrival $pin slow] eq "" || [arrival $pin fast] eq ""} { error "no clock arrival at [$inst getName]/CLK" }
         dict lappend sums $clock [list [arrival $pin slow] [arrival $pin fast]]
     }
     set means {}
@@ -191,14 +192,17 @@ proc register_means {} {
     return $means
 }
 
-# {pin clock early late} for each port register: its offsets from the means, the larger early and late
+# {pin clock early late} for each port register: its offsets from the means, the larger early and late.
+# Timing is brought up to date first; a register without an arrival stops the stage.
 proc port_offsets {} {
+    sta::find_timing_cmd 0
     set means [register_means]
     set offsets {}
     dict for {clock registers} [port_register_arrivals] {
         lassign [dict get $means $clock] slow_mean fast_mean
         foreach register $registers {
             lassign $register pin slow fast
+            if {$slow eq "" || $fast eq ""} { error "no clock arrival at [get_full_name $pin]" }
             set early [expr {max($slow_mean - $slow, $fast_mean - $fast)}]
             set late  [expr {max($slow - $slow_mean, $fast - $fast_mean)}]
             lappend offsets [list $pin $clock $early $late]
@@ -218,6 +222,7 @@ proc worst_offsets {offsets} {
 }
 
 set offsets [port_offsets]
+if {![llength $offsets]} { error "no port registers found" }
 lassign [worst_offsets $offsets] early late
 puts [format "port registers from the mean of all registers: %.1f ps early, %.1f ps late at worst" $early $late]
 set taps {}
@@ -238,7 +243,11 @@ foreach name [dict keys $taps] {
     }
     $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
     refresh_parasitics
-    lassign [worst_offsets [port_offsets]] new_early new_late
+    set new_offsets [port_offsets]
+    if {[llength $new_offsets] != [llength $offsets]} {
+        error "[llength $new_offsets] port registers after the swap, [llength $offsets] before"
+    }
+    lassign [worst_offsets $new_offsets] new_early new_late
     if {$new_late > $port_eco_window || max($new_early, $new_late) >= max($early, $late)} {
         $inst swapMaster [$db findMaster $master]
         refresh_parasitics
