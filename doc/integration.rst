@@ -25,10 +25,10 @@ SDC                            Constraints for ``func`` and ``shift``
 Figures that rest on the SRAM macros use their typical-only Liberty with a 10% derate, so
 they are estimates.
 
-The block is not yet signed off. One of the compute clock's port registers, the first flop of
-a scan chain, arrives 59.2 ps after the mean at SS and 49.0 ps at TT, against the 44.45 ps that
-the port budgets below assume; the others are within it, and clock slew is met (44.9 ps at TT
-for 60). Figures from the sign-off run's clocks check, run signoff5.
+The block is signed off on these views (run signoff9). The compute clock's port registers
+arrive within 39.0 ps of the mean clock arrival of all its registers at SS (last_sent, the
+furthest), against the 44.45 ps that the port budgets below assume, and clock slew is 45.6 ps
+at TT for 60. Figures from the sign-off run's clocks check, run signoff9.
 
 2. Clocks and resets
 ====================
@@ -45,7 +45,7 @@ In ``func`` mode both must be held at 0.
 ==============
 
 The block's port budgets are given below. Delays count from the mean arrival of the
-block's clock at the port registers.
+block's clock over all its registers; the port registers lie within 5% of the period of it.
 
 ============== ================ ================ ============================================
 Interface      Input delay      Output delay     Neighbour
@@ -53,6 +53,8 @@ Interface      Input delay      Output delay     Neighbour
 ``ch_*``       355 ps           355 ps           Channel estimator, abutting on the west
 ``rpt_*``      445 ps           445 ps           CSI report formatter, east
 ``reg_*``      1.8 ns           1.8 ns           Modem control, north
+``scan_*``     444 ps           444 ps           Chip test controller (``scan_in[15]`` and
+                                                 ``scan_out[15]`` on ``ctl_clk``)
 ============== ================ ================ ============================================
 
 Each input is driven by the equivalent of ``BUFx2_ASAP7_75t_R`` and each output sees 5 fF.

@@ -41,3 +41,10 @@ route4,9ca89e5,flow of the new synthesis (f41bca1) through repair (10 threads; s
 route5,10fae89,new synthesis with grouped port taps through global route (10 threads),-7.2,-7.2,15.0,0,,,21987,repair -8.9/+13.1 TNS -8.9 (route3 -48.9/-1442); port registers after repair-stage taps 94.8 ps SS / 82.6 FF from the mean by estimate (chain ends behind the late gate _000358_)
 signoff6,10fae89,whole sign-off run on route5's final views (new synthesis),18.2,,0.6,0,0,101451,14153,27 PASS incl. rtl (every register proved) and slack 36/36; FAIL clocks (slew 73.6 ps on 3 pins from a port tap; port skew 80.7 ps on 6 chain ends behind gate _000358_) and record (area and endpoints moved with the netlist); route5 detailed route 0 markers; eco 56 swaps; vt RVT 41.68%
 own6,10fae89,own checks on route5 final views (make targets; every stage found unchanged at HEAD),,,,,,,,reset check PASS (140 samples); floorplan PASS; idle ratio PASS 4.19% (100% annotated); Vt mix PASS 41.68% RVT 0.76% SLVT; scan shift PASS (16 chains)
+route6,5a633eb,chain ends chosen by clock arrival; synthesis to tree kept from route5 (10 threads),17.2,,-0.7,0,0,,21978,repair -18.9/+13.1; groute -10.3 TNS -134.1 ovf 0; route 0 markers (42.5 min); eco 53 swaps; vt RVT 41.51%
+signoff7,d70791e,make signoff on route6's final views (empty pending),23.4,,-29.7,0,0,101158,14133,25 PASS incl. rtl lvs drc crossings power 67.22 mW; FAIL slack (input hold -29.7 ps SS: the flow chose the SDC's reference register without parasitics); clocks (port skew 44.8 ps on last_sent after a repair tap; slew 76.5 ps on a 88 um tree-stage tap); electrical (3 scan_in without input buffer; FF data slew 0.325 ns on one 116-load net); own checks all PASS
+route7,d7c6c3c,SDC read on parasitics; chain ends within 80 um; scan_in buffers; measured repair taps (10 threads),5.0,,5.4,0,0,,21997,repair -26.0/+13.1; groute +9.7/+15.0 TNS 0 ovf 0 (route6 -10.3 TNS -134.1); route 0 markers (40.4 min); eco 30 swaps; vt RVT 41.69%
+signoff8,d7c6c3c,make signoff on route7's final views (empty pending),10.1,,7.2,0,0,101488,14154,27 PASS incl. slack 36/36 electrical 13/13 clock slew 45.6 ps; FAIL clocks port skew 46.3 ps SS on the 11 registers of one tree-stage tap (sign-off's mean is that of all registers; the flow aimed at the port registers' own mean 21.7 ps earlier); own checks all PASS
+route7-eco,204745a,vt and final stages again: port tap rpt_data[5] LVT to RVT by the all-register mean,5.0,,5.4,,,,,port registers 46.1 ps early (flow; sign-off 46.3) to 38.9 ps; RVT 41.70%
+signoff9,204745a,make signoff on route7-eco's final views (empty pending; --record),10.1,,7.2,0,0,101488,14154,SIGNOFF PASS: 28 passed (record N/A: written); port skew 39.0 ps; clock slew 45.6 ps; power 67.23 mW; IR 1.11%/1.00%; own checks all PASS (idle 4.18%; Vt 41.70% RVT 0.71% SLVT; scan shift 16 chains; floorplan; reset)
+ci4,204745a,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: rc=0 in 25.7 min (NUM_CORES 4; beside the vt stage and signoff9); bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass

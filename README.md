@@ -9,88 +9,81 @@ wideband CQI per codeword with subband and spatial differentials. It is one flat
 
 ![Routed layout](runs/routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit bf290e0 (see below). The flow of commit
-10fae89, which every stage of the present flow still is, took the design to GDS (route5: 0
-detailed-route markers) and through the whole `signoff run` in both modes at SS, TT and FF
-(signoff6): 27 checks pass, among them rtl (every register proved against the RTL), slack (setup
-+18.2 ps, hold +0.6 ps), lvs, drc, routing, equiv, gatesim, crossings, power, IR drop and the
-electrical checks. Open, in signoff/pending: the clock tree (slew 73.6 ps on three pins, and
-port-register skew of 80.7 ps on six chain-end registers) and the record check, whose figures
-moved with the new synthesis. Before that, this session's checkout, begun with no build folder,
-had rebuilt the flow of 22cdd64 from synthesis (route3) for signoff5, which failed clocks and
-rtl. The table gives the targets against the measured results; each figure names its run, and
-runs/runs.csv gives the commit of each run. The layout picture is route3's.
+**Status: signed off (SIGNOFF PASS), run signoff9 on the flow of commit 204745a.** The RTL is
+frozen at commit bf290e0 (see below). The flow of 204745a took the design to GDS (route7, with the
+vt stage of route7-eco: 0 detailed-route markers) and the whole `signoff run` in both modes at
+SS, TT and FF passed every check (28 passed; record not applicable, since the run wrote the
+figures that later runs are held to), with signoff/pending empty. `make signoff` ran the sign-off
+command and then the project's own checks on those views, and all of them passed. The table gives
+the targets against the measured results; each figure names its run, and runs/runs.csv gives the
+commit of each run. The layout picture is route7's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 273 tones x 12 hypotheses | at most 52,875 cycles | 52,804 cycles | signoff5 |
-| Bench runs bit-exact with the model | 12 of 12 | 12 of 12 (16 of 16 items) | signoff5 |
-| Line and branch coverage | 90% each | 99.6%, 99.1% | signoff5 |
-| Mutants caught, default seed | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | signoff6 |
+| Throughput, 273 tones x 12 hypotheses | at most 52,875 cycles | 52,804 cycles | signoff9 |
+| Bench runs bit-exact with the model | 12 of 12 | 12 of 12 (16 of 16 items) | signoff9 |
+| Line and branch coverage | 90% each | 99.6%, 99.1% | signoff9 |
+| Mutants caught, default seed | 26 of 30 all, 14 of 20 control | 28 of 30, 18 of 20 | signoff9 |
 | Mutants caught, seed 2 | 26 of 30 all, 14 of 20 control | 29 of 30, 18 of 20 | bench3 |
-| Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 83,967 | signoff6 |
+| Cells at synthesis (planned size 100,000 in the limits) | at most 150,000 | 83,967 | signoff9 |
 | Setup at SS, placed with scan, ideal clocks | WNS no worse than -45 ps | +10.3 ps | route5 |
-| Setup and hold at global route, with repair | 0 | -7.2 ps setup, +15.0 ps hold (TNS -7.2 ps), no overflow | route5 |
-| Detailed-route markers | 0 | 0, GDS written | route5 |
-| Setup and hold in func and shift at SS, TT and FF, routed and extracted (sign-off) | 0 | met: setup +18.2 ps (func, SS), hold +0.6 ps (FF) | signoff6 |
-| LVS (metal and vias traced to the cells' pins) | pass | pass | signoff6 |
-| DRC (kit deck), routing opens and shorts | clean | pass (80 of 400 windows drawn; 0 markers outside the 15 rules that stock blocks break); 0 opens, 0 shorts | signoff6 |
-| Clock slew at TT | 60 ps | 73.6 ps on 3 pins (fail); 44.9 ps on route3 | signoff6, signoff5 |
-| Port-register skew, each clock, every corner | 44.45 ps (clk) about the mean | 80.7 ps at SS on thresh[153], 6 of 369 over (fail); 59.2 ps on 1 register on route3 | signoff6, signoff5 |
-| RTL against the final netlist (rtl check) | every register proved | pass, 12,747 registers (2,783 unproved with the synthesis before f41bca1) | signoff6, signoff5 |
-| Power on the workload's busy window, TT | reported | 67.24 mW (SRAMs as their stated figures: estimate) | signoff6 |
-| Static IR drop per rail | 3% | 1.11% VDD, 1.00% VSS (feed points at the assumed M8 pitch) | signoff6 |
-| Idle power over full load, TT | at most 14% | 4.19% | own6 |
-| Vt mix | RVT at least 35%, SLVT at most 25% | 41.68% RVT, 0.76% SLVT | own6 |
-| Scan shift through every chain, final netlist | pass | pass, 16 chains | own6 |
-| Four-state reset check (RTL) | no unknown control output | pass, 140 samples | own6 |
+| Setup and hold at global route, with repair | 0 | +9.7 ps setup, +15.0 ps hold, no overflow | route7 |
+| Detailed-route markers | 0 | 0, GDS written | route7 |
+| Setup and hold in func and shift at SS, TT and FF, routed and extracted (sign-off) | 0 | met: setup +10.1 ps (func, SS), hold +7.2 ps (FF) | signoff9 |
+| LVS (metal and vias traced to the cells' pins) | pass | pass | signoff9 |
+| DRC (kit deck), routing opens and shorts | clean | pass; 0 opens, 0 shorts | signoff9 |
+| Clock slew at TT | 60 ps | 45.6 ps | signoff9 |
+| Port-register skew, each clock, every corner | 44.45 ps (clk) about the mean of all registers | 39.0 ps at SS (last_sent), 0 of 367 over | signoff9 |
+| RTL against the final netlist (rtl check) | every register proved | pass, 12,747 registers | signoff9 |
+| Electrical: slew, capacitance, fanout, port buffers | pass | pass, 13 of 13 | signoff9 |
+| Power on the workload's busy window, TT | reported | 67.23 mW (SRAMs as their stated figures: estimate) | signoff9 |
+| Static IR drop per rail | 3% | 1.11% VDD, 1.00% VSS (feed points at the assumed M8 pitch) | signoff9 |
+| Idle power over full load, TT | at most 14% | 4.18% | signoff9 (make signoff) |
+| Vt mix | RVT at least 35%, SLVT at most 25% | 41.70% RVT, 0.71% SLVT | signoff9 (make signoff) |
+| Scan shift through every chain, final netlist | pass | pass, 16 chains | signoff9 (make signoff) |
+| Four-state reset check (RTL) | no unknown control output | pass, 140 samples | signoff9 (make signoff) |
 
 Figures that rest on the SRAM macros use their typical-only Liberty and are estimates.
 
 ## Open
 
-- Clock tree (signoff6): six clk port registers are late, the worst thresh[153] (the last flop of
-  chain 10) by 80.7 ps after the mean at SS (limit 44.45). Seven of the chains' first and last
-  flops are thresh and hyp_cfg captures behind the inferred clock gate _000358_.
-  scan_in and scan_out are timed in func mode, so each chain's first and last flops are port
-  registers; the port-register taps of the tree and repair stages (10fae89) cannot help these,
-  since their branch has no net early enough. The gate has to sit earlier in the tree, or the
-  chains have to end on registers of the free-running branch (runs/route5.rst, runs/signoff6.rst).
-- Clock slew (signoff6): 73.6 ps at TT on three pins of u_ch_buffer.void_flag, behind a port tap
-  of the repair stage that drives a long wire; the flow judges slew on placement parasitics and
-  did not flag it. route3's tree, without repair-stage taps, met slew (44.9 ps, signoff5).
-- record (signoff6): cell area and the count of timed endpoints moved with the synthesis of
-  f41bca1 (272 fewer flops); the recorded figures are signoff3's and are to be recorded again on
-  a passing whole run.
-- The project's checks pass on route5's views (own6: make's check targets, which found every
-  stage unchanged at HEAD): reset, floorplan, idle ratio 4.19%, Vt mix, scan shift.
-- The SRAM clock tap of u_fac1 leads its drivers by 28 ps at FF, where the design review asks for
-  about 60 ps; hold is met there.
-- `make signoff` rebuilt every stage of 22cdd64's flow from an empty build folder and ran the
-  whole sign-off (route3, signoff5), but its own-check phase stopped after the reset check: a synthesis change
-  had been committed while it ran, and the next check's make target began to rebuild synthesis.
-  The floorplan, scan shift, Vt mix and idle-ratio checks were then run by their own commands on
-  the same views (own4).
+- The tree and repair stages aim the port registers at the mean of the port registers alone,
+  while sign-off holds them to the mean of all the clock's registers, which lay 21.7 ps later at
+  SS on route7 (runs/route7.rst). The vt stage judges them against the sign-off mean on the
+  extracted wires and moved one port tap from LVT to RVT to bring its 11 registers from 46.1 to
+  38.9 ps early (route7-eco; sign-off 39.0 ps). Moving the tree stage's aim to the same mean needs
+  the tree stage again (66 minutes on ten threads) and has not been run.
+- The SRAM clock tap of u_fac1 leads its drivers by 28 ps at FF (signoff6's views), where the
+  design review asks for about 60 ps; hold is met there.
+- The present flow has not been run from an empty build folder by `make signoff`: route7 reused
+  route5's synthesis to clock tree from a copied build folder (their inputs unchanged), and every
+  stage from the scan stage on ran again. The flow of 22cdd64 was rebuilt from an empty folder by
+  `make signoff` (route3, signoff5), whose own-check phase stopped after the reset check because a
+  stage input was committed while it ran. CI from a clean clone with an empty HOME passes on
+  204745a (ci4, 25.7 min).
 - Buffer insertion on the routed database needs the detailed router again, which reroutes every
-  window of this design and ran out of memory at 34 GB (eco1); the eco stage mends hold by Vt
-  swaps alone.
+  window of this design and ran out of memory at 34 GB (eco1); the eco and vt stages change
+  masters only.
+- flow/scan_stitch.tcl and flow/repair.tcl each read the constraints on placement parasitics with
+  the same six lines, and each has a small procedure that lists a cell's or a net's input pins; folding them
+  into flow/clock_taps.tcl would make the tree stage run again, so they stay apart for now.
 - `test_mode` is read by no cell; it is listed under [[allow]] with its reason.
 
-`make handoff` has written the integration views (GDS, LEF, Liberty at SS and FF, netlist,
-SPEF, SDC) from route3's final views into build/handoff, each Liberty corner in a session of
-its own; route5's views (build/cqi_names in this session) have none yet.
+`make handoff` writes the integration views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
+from the final views into build/handoff, each Liberty corner in a session of its own.
 
 ## RTL freeze
 
 The RTL was frozen at commit bf290e0, the last commit that changed rtl/. The clock-tree,
-scan, routing and sign-off runs since then (cts1, cts2, route0 to route3, eco1, eco2, vt2,
-signoff1 to signoff5, rtl1) asked for no RTL change: their misses were set by the flow (scan-port
-constraints, chain order, a shared tie net, port-register placement in the tree, synthesis's flop
-names) or by the sign-off configuration. The one report line about the RTL, structure's unread `test_mode`,
+scan, routing and sign-off runs since then (cts1, cts2, route0 to route7, eco1, eco2, vt2,
+signoff1 to signoff9, rtl1, rtl2) asked for no RTL change: their misses were set by the flow (scan-port
+constraints, chain order and ends, a shared tie net, port-register placement in the tree, the
+synthesis's flop names, the order in which the flow read its constraints) or by the sign-off
+configuration. The one report line about the RTL, structure's unread `test_mode`,
 is answered in the configuration: the mode table holds the port for the chip's test
 controller, and the block's scan muxes and clock-gate test enables take `scan_en`. Later RTL
-changes need a reason from a report, a review or a failing test. The die outline is
-243.702 x 153.900 um (core 239.382 x 149.580 um at 54%, inside a 2.16 um margin).
+changes need a reason from a report, a review or a failing test. The die outline that results
+is 242.946 x 153.630 um (core 238.626 x 149.310 um at 54%, inside a 2.16 um margin; route7).
 
 ## Layout of the repository
 
@@ -128,10 +121,14 @@ floorplan check. Thread counts are pinned by `NUM_CORES` (default 4).
 `make signoff` rebuilds every stage that is missing or whose inputs have changed, runs the
 whole `signoff run` and then the project's own checks (four-state reset, floorplan, scan
 shift through every chain, idle ratio, Vt mix). The stages, each saving its database in
-build/cqi_engine, are synth, floorplan, pdn, scan-swap, gplace, place, cts, scan (chains
-stitched on the built tree), repair, groute, route, eco (hold by Vt swaps on extracted
-parasitics), vt (LVT to RVT by setup slack) and final (the routed database with the vt stage's
-masters, DEF, netlist and GDS); `make handoff` writes the integration views. A stage reruns
+build/cqi_engine (or `BUILD_DIR`), are synth, floorplan, pdn, scan-swap, gplace, place, cts,
+scan (chains stitched on the built tree, each starting and ending on a flop near the mean clock
+arrival, behind an input buffer on scan_in), repair, groute, route, eco (hold by Vt swaps on
+extracted parasitics), vt (LVT to RVT by setup slack, and port taps to RVT where their registers
+lie early against the mean of all registers) and final (the routed database with the vt stage's
+masters, DEF, netlist and GDS); `make handoff` writes the integration views. `SIGNOFF_ARGS`
+passes options to the sign-off command, such as `--record` after a change that moves the
+recorded figures (signoff9). A stage reruns
 only when the content of its inputs changes. The project checks are make targets that depend on
 the final stage, so a stage input changed while `make signoff` runs makes them rebuild that
 stage and all after it (signoff5).
