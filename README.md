@@ -70,7 +70,8 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
 - `test_mode` is read by no cell; it is listed under [[allow]] with its reason.
 
 `make handoff` writes the integration views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
-from the final views into build/handoff, each Liberty corner in a session of its own.
+from the final views into build/handoff, each Liberty corner in a session of its own; it ran on
+route7's signed-off views (with the vt stage of route7-eco) after signoff9.
 
 ## RTL freeze
 
