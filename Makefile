@@ -191,6 +191,18 @@ vt-mix: final
 
 # Utilization is held by check-floorplan, and port-register skew by the sign-off clocks check.
 
+# A report, not a limit: each SRAM's clock lead over its driving registers and the slack at its
+# inputs (design review, finding 5), one corner a session on a sign-off run's parasitics
+SIGNOFF_OUT ?= build/signoff_full
+.PHONY: sram-lead
+sram-lead: final
+	@mkdir -p $(BUILD_DIR)/sram_lead
+	@for corner in FF TT SS; do \
+	    LEAD_CORNER=$$corner LEAD_DB=$(BUILD_DIR)/final.odb LEAD_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	        $(OPENROAD) -log $(BUILD_DIR)/sram_lead/$$corner.log scripts/sram_lead.tcl >/dev/null || exit 1; \
+	    sed -n '/^macro /,/^corner /p' $(BUILD_DIR)/sram_lead/$$corner.log; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
