@@ -50,7 +50,9 @@ redesign.
      - SRAM clock 60 ps late raises the hold requirement on 764 inputs by about 80 ps.
      - M
      - The SRAM branch is about 60 ps early.
-     - Not yet run: the first clock tree run records hold at FF and the hold buffers
+     - Clock tree runs cts1 and cts2, and lead1 on the routed views: every SRAM branch 50 to 78
+       ps early at FF, SRAM input hold +14.6 ps at worst, no hold buffer on an SRAM input
+       (runs/lead1.rst)
    * - 6
      - A reset of one domain makes a false start or done edge from a toggle.
      - S
@@ -84,7 +86,8 @@ redesign.
      - ``ch_tready`` on the ungated root is 150 to 200 ps from the gated ingress registers.
      - M
      - The port registers of each stream sit on one gated branch.
-     - Not yet run: sign-off ``clocks`` after the first clock tree
+     - Sign-off ``clocks`` at every corner: port-register skew 39.0 ps at most, 0 of 367 port
+       registers over the limit (signoff9)
    * - 12
      - LANES = 3 does not fit the 16-cycle loop, and LANES = 1 takes 104,832 cycles.
      - M

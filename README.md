@@ -42,6 +42,7 @@ commit of each run. The layout picture is route7's.
 | Vt mix | RVT at least 35%, SLVT at most 25% | 41.70% RVT, 0.71% SLVT | signoff9 (make signoff) |
 | Scan shift through every chain, final netlist | pass | pass, 16 chains | signoff9 (make signoff) |
 | Four-state reset check (RTL) | no unknown control output | pass, 140 samples | signoff9 (make signoff) |
+| SRAM clock lead over the driving registers, FF (design review, finding 5) | about 60 ps | 50.1 to 77.5 ps; SRAM input hold +14.6 ps at worst; no hold buffer on an SRAM input | lead1 (route7's views) |
 
 Figures that rest on the SRAM macros use their typical-only Liberty and are estimates.
 
@@ -53,8 +54,6 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   extracted wires and moved one port tap from LVT to RVT to bring its 11 registers from 46.1 to
   38.9 ps early (route7-eco; sign-off 39.0 ps). Moving the tree stage's aim to the same mean needs
   the tree stage again (66 minutes on ten threads) and has not been run.
-- The SRAM clock tap of u_fac1 leads its drivers by 28 ps at FF (signoff6's views), where the
-  design review asks for about 60 ps; hold is met there.
 - The present flow has not been run from an empty build folder by `make signoff`: route7 reused
   route5's synthesis to clock tree from a copied build folder (their inputs unchanged), and every
   stage from the scan stage on ran again. The flow of 22cdd64 was rebuilt from an empty folder by
