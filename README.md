@@ -65,7 +65,9 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   masters only.
 - flow/scan_stitch.tcl and flow/repair.tcl each read the constraints on placement parasitics with
   the same six lines, and each has a small procedure that lists a cell's or a net's input pins; folding them
-  into flow/clock_taps.tcl would make the tree stage run again, so they stay apart for now.
+  into flow/clock_taps.tcl would make the tree stage run again, so they stay apart for now. For
+  the same reason scripts/sram_lead.tcl repeats flow/cts.tcl's ten-line procedure that lists the
+  registers driving a macro.
 - `test_mode` is read by no cell; it is listed under [[allow]] with its reason.
 
 `make handoff` writes the integration views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
