@@ -49,3 +49,4 @@ route7-eco,204745a,vt and final stages again: port tap rpt_data[5] LVT to RVT by
 signoff9,204745a,make signoff on route7-eco's final views (empty pending; --record),10.1,,7.2,0,0,101488,14154,SIGNOFF PASS: 28 passed (record N/A: written); port skew 39.0 ps; clock slew 45.6 ps; power 67.23 mW; IR 1.11%/1.00%; own checks all PASS (idle 4.18%; Vt 41.70% RVT 0.71% SLVT; scan shift 16 chains; floorplan; reset)
 ci4,204745a,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: rc=0 in 25.7 min (NUM_CORES 4; beside the vt stage and signoff9); bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
 lead1,7af5d5e,SRAM clock lead on route7 final views with signoff9 parasitics (make sram-lead),,,14.6,,,,,SRAM branches 50.1 to 77.5 ps early at FF (u_fac1 77.5); worst SRAM input hold +14.6 ps at FF (u_ch0; project SDC without OCV); no hold buffer on an SRAM input at repair
+signoff10,1057d3d,make signoff from a clean checkout (empty build folder; every stage rebuilt),10.1,,7.2,0,0,101488,14154,SIGNOFF PASS: 28 passed incl. record 20 of 20; databases from synthesis to final the same as route7; own checks all PASS; status 0 in 2 h 19 min

@@ -14,8 +14,12 @@ frozen at commit bf290e0 (see below). The flow of 204745a took the design to GDS
 vt stage of route7-eco: 0 detailed-route markers) and the whole `signoff run` in both modes at
 SS, TT and FF passed every check (28 passed; record not applicable, since the run wrote the
 figures that later runs are held to), with signoff/pending empty. `make signoff` ran the sign-off
-command and then the project's own checks on those views, and all of them passed. The table gives
-the targets against the measured results; each figure names its run, and runs/runs.csv gives the
+command and then the project's own checks on those views, and all of them passed. From a clean
+checkout of 1057d3d (the same stage inputs), `make signoff` rebuilt every stage from synthesis to
+GDS in an empty build folder, byte for byte the same final views, and passed the sign-off command
+(28 passed, record 20 of 20 against signoff9's figures) and every project check, status 0 in
+2 h 19 min on ten threads (signoff10). CI from a clean clone with an empty HOME passes on 204745a
+(ci4, 25.7 min). The table gives the targets against the measured results; each figure names its run, and runs/runs.csv gives the
 commit of each run. The layout picture is route7's.
 
 | Target | Limit | Measured | Run |
@@ -53,13 +57,7 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   SS on route7 (runs/route7.rst). The vt stage judges them against the sign-off mean on the
   extracted wires and moved one port tap from LVT to RVT to bring its 11 registers from 46.1 to
   38.9 ps early (route7-eco; sign-off 39.0 ps). Moving the tree stage's aim to the same mean needs
-  the tree stage again (66 minutes on ten threads) and has not been run.
-- The present flow has not been run from an empty build folder by `make signoff`: route7 reused
-  route5's synthesis to clock tree from a copied build folder (their inputs unchanged), and every
-  stage from the scan stage on ran again. The flow of 22cdd64 was rebuilt from an empty folder by
-  `make signoff` (route3, signoff5), whose own-check phase stopped after the reset check because a
-  stage input was committed while it ran. CI from a clean clone with an empty HOME passes on
-  204745a (ci4, 25.7 min).
+  the tree stage again and the stages after it, and is being tried on a branch.
 - Buffer insertion on the routed database needs the detailed router again, which reroutes every
   window of this design and ran out of memory at 34 GB (eco1); the eco and vt stages change
   masters only.
