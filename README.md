@@ -56,8 +56,11 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   while sign-off holds them to the mean of all the clock's registers, which lay 21.7 ps later at
   SS on route7 (runs/route7.rst). The vt stage judges them against the sign-off mean on the
   extracted wires and moved one port tap from LVT to RVT to bring its 11 registers from 46.1 to
-  38.9 ps early (route7-eco; sign-off 39.0 ps). Moving the tree stage's aim to the same mean needs
-  the tree stage again and the stages after it, and is being tried on a branch.
+  38.9 ps early (route7-eco; sign-off 39.0 ps). Aiming the tree, scan and repair stages at the
+  sign-off mean (route8, runs/route8.patch) passed sign-off too (signoff11) but left two root-branch
+  registers 43.2 ps late, since the placement estimate's clock-wire error differs from branch to
+  branch by about 17 ps; it was not taken (runs/route8.rst). A tree stage judged on clock wires
+  matched to extraction, or late port registers moved in the vt stage, has not been tried.
 - Buffer insertion on the routed database needs the detailed router again, which reroutes every
   window of this design and ran out of memory at 34 GB (eco1); the eco and vt stages change
   masters only.
