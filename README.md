@@ -9,18 +9,19 @@ wideband CQI per codeword with subband and spatial differentials. It is one flat
 
 ![Routed layout](runs/routed.png)
 
-**Status: signed off (SIGNOFF PASS), run signoff9 on the flow of commit 204745a.** The RTL is
-frozen at commit bf290e0 (see below). The flow of 204745a took the design to GDS (route7, with the
-vt stage of route7-eco: 0 detailed-route markers) and the whole `signoff run` in both modes at
-SS, TT and FF passed every check (28 passed; record not applicable, since the run wrote the
-figures that later runs are held to), with signoff/pending empty. `make signoff` ran the sign-off
-command and then the project's own checks on those views, and all of them passed. From a clean
-checkout of 1057d3d (the same stage inputs), `make signoff` rebuilt every stage from synthesis to
-GDS in an empty build folder, byte for byte the same final views, and passed the sign-off command
-(28 passed, record 20 of 20 against signoff9's figures) and every project check, status 0 in
-2 h 19 min on ten threads (signoff10). CI from a clean clone with an empty HOME passes on 204745a
-(ci4, 25.7 min). The table gives the targets against the measured results; each figure names its run, and runs/runs.csv gives the
-commit of each run. The layout picture is route7's.
+**Status: signed off (SIGNOFF PASS), runs signoff9 and signoff10 on the flow of commit 204745a
+(the stage inputs of main's head are the same).** The RTL is frozen at commit bf290e0 (see
+below). The flow took the design to GDS (route7, with the vt stage of route7-eco: 0
+detailed-route markers) and the whole `signoff run` in both modes at SS, TT and FF passed every
+check (signoff9: 28 passed; record not applicable, since the run wrote the figures that later
+runs are held to), with signoff/pending empty. `make signoff` ran the sign-off command and then
+the project's own checks on those views, and all of them passed. From a clean checkout of
+1057d3d, `make signoff` rebuilt every stage from synthesis to GDS in an empty build folder, byte
+for byte the same final views, and passed the sign-off command (28 passed, record 20 of 20
+against signoff9's figures) and every project check, status 0 in 2 h 19 min on ten threads
+(signoff10). CI from a clean clone with an empty HOME passes on 204745a (ci4, 25.7 min). The
+table gives the targets against the measured results; each figure names its run, and
+runs/runs.csv gives the commit of each run. The layout picture is route7's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
