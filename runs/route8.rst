@@ -2,8 +2,8 @@
 route8 and signoff11: port registers aimed at the mean of all registers
 ==========================================================================
 
-The change (runs/route8.patch, written by ``git diff`` against the flow of main): the tree, scan
-and repair stages measure port registers from the mean clock arrival of all the clock's flops,
+The change (runs/route8.patch, written by ``git diff`` against commit 7d5a2f5, to which it
+applies): the tree, scan and repair stages measure port registers from the mean clock arrival of all the clock's flops,
 the mean that sign-off and the port budgets use, in place of the port registers' own mean; the
 vt stage already did. The procedure ``register_means`` moves into flow/clock_taps.tcl, with
 ``driving_registers``. Run from a clean checkout of that change, in an empty build folder: ``make

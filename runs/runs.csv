@@ -50,5 +50,5 @@ signoff9,204745a,make signoff on route7-eco's final views (empty pending; --reco
 ci4,204745a,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: rc=0 in 25.7 min (NUM_CORES 4; beside the vt stage and signoff9); bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
 lead1,7af5d5e,SRAM clock lead on route7 final views with signoff9 parasitics (make sram-lead),,,14.6,,,,,SRAM branches 50.1 to 77.5 ps early at FF (u_fac1 77.5); worst SRAM input hold +14.6 ps at FF (u_ch0; project SDC without OCV); no hold buffer on an SRAM input at repair
 signoff10,1057d3d,make signoff from a clean checkout (empty build folder; every stage rebuilt),10.1,,7.2,0,0,101488,14154,SIGNOFF PASS: 28 passed incl. record 20 of 20; databases from synthesis to final the same as route7; own checks all PASS; status 0 in 2 h 19 min
-route8,b673a5a (runs/route8.patch),port registers aimed at the mean of all registers in the tree/scan/repair stages; from a clean checkout,9.1,0.0,15.0,0,0,,,repair -16.0/+13.1; groute +9.1/+15.0 TNS 0; route 0 markers (43 min); eco +8.9/+7.1; vt RVT 41.74%; port registers 25.9 ps from the mean by estimate at groute and 43.2 ps late extracted (rst)
-signoff11,b673a5a (runs/route8.patch),make signoff on route8 (same folder),13.0,,7.4,0,0,101557,14160,SIGNOFF PASS: 28 passed incl. record 20 of 20; port skew 43.2 ps (rst late; signoff10 39.0); own checks all PASS; not taken: port-skew margin 1.3 ps against 5.5
+route8,7d5a2f5 with runs/route8.patch,port registers aimed at the mean of all registers in the tree/scan/repair stages; from a clean checkout,9.1,0.0,15.0,0,0,,,repair -16.0/+13.1; groute +9.1/+15.0 TNS 0; route 0 markers (43 min); eco +8.9/+7.1; vt RVT 41.74%; port registers 25.9 ps from the mean by estimate at groute and 43.2 ps late extracted (rst)
+signoff11,7d5a2f5 with runs/route8.patch,make signoff on route8 (same folder),13.0,,7.4,0,0,101557,14160,SIGNOFF PASS: 28 passed incl. record 20 of 20; port skew 43.2 ps (rst late; signoff10 39.0); own checks all PASS; not taken: port-skew margin 1.3 ps against 5.5
