@@ -3,13 +3,13 @@ route8 and signoff11: port registers aimed at the mean of all registers
 ==========================================================================
 
 The change (runs/route8.patch, written by ``git diff`` against commit 7d5a2f5, to which it
-applies): the tree, scan and repair stages measure port registers from the mean clock arrival of all the clock's flops,
-the mean that sign-off and the port budgets use, in place of the port registers' own mean; the
-vt stage already did. The procedure ``register_means`` moves into flow/clock_taps.tcl, with
-``driving_registers``. Run from a clean checkout of that change, in an empty build folder: ``make
-groute NUM_CORES=10``, then ``make signoff NUM_CORES=10`` in the same folder once another run's
-detailed route had ended (two detailed routes at once would need 62 GB of the machine's 47).
-Synthesis to placement were the same as route7's.
+applies): the tree, scan and repair stages measure port registers from the mean clock arrival of
+all the clock's flops, the mean that sign-off and the port budgets use, in place of the port
+registers' own mean; the vt stage already did. The procedure ``register_means`` moves into
+flow/clock_taps.tcl, with ``driving_registers``. Run from a clean checkout of that change, in an
+empty build folder: ``make groute NUM_CORES=10``, then ``make signoff NUM_CORES=10`` in the same
+folder once another run's detailed route had ended (two detailed routes at once would need 62 GB
+of the machine's 47). Synthesis to placement were the same as route7's.
 
 Port registers of ``clk``, worst offset from the mean of all registers, by the flow's placement
 estimate (M5 clock wires) and on sign-off's extracted parasitics, in ps:
