@@ -19,7 +19,7 @@ the project's own checks on those views, and all of them passed. From a clean ch
 1057d3d, `make signoff` rebuilt every stage from synthesis to GDS in an empty build folder, byte
 for byte the same final views, and passed the sign-off command (28 passed, record 20 of 20
 against signoff9's figures) and every project check, status 0 in 2 h 19 min on ten threads
-(signoff10). CI from a clean clone with an empty HOME passes on 204745a (ci4, 25.7 min). The
+(signoff10). CI from a clean clone with an empty HOME passes on 978b51b (ci5, 27.8 min). The
 table gives the targets against the measured results; each figure names its run, and
 runs/runs.csv gives the commit of each run. The layout picture is route7's.
 
