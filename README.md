@@ -65,7 +65,7 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
 - Buffer insertion on the routed database needs the detailed router again, which reroutes every
   window of this design and ran out of memory at 34 GB (eco1); the eco and vt stages change
   masters only.
-- flow/scan_stitch.tcl and flow/repair.tcl each read the constraints on placement parasitics with
+- flow/scan_stitch.tcl, flow/repair.tcl and flow/groute.tcl each read the constraints on placement parasitics with
   the same six lines, and each has a small procedure that lists a cell's or a net's input pins; folding them
   into flow/clock_taps.tcl would make the tree stage run again, so they stay apart for now. For
   the same reason scripts/sram_lead.tcl repeats flow/cts.tcl's ten-line procedure that lists the
