@@ -13,6 +13,30 @@ proc arrival {pin corner} {
     return ""
 }
 
+# Input pins of a net or an instance
+proc input_iterms {object} {
+    set inputs {}
+    foreach iterm [$object getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    return $inputs
+}
+
+# A macro's data, address and control pins, and the clock pins of the registers in their input cone
+proc driving_registers {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+    set registers {}
+    foreach start [get_fanin -to $pins -startpoints_only] {
+        set clock [sta::find_pin "[get_full_name [$start instance]]/CLK"]
+        if {$clock ne "NULL" && $clock ne ""} { lappend registers $clock }
+    }
+    return [list $pins [lsort -unique $registers]]
+}
+
 # Tree nets below a macro's own clock net: the net itself and every net that clock buffers drive
 proc tree_nets {net} {
     set found [list $net]

@@ -203,20 +203,6 @@ set sram_lead  60.0
 set tap_corner fast
 set tap_buffer BUFx4_ASAP7_75t_L
 
-proc driving_registers {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
-        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-    set registers {}
-    foreach start [get_fanin -to $pins -startpoints_only] {
-        set clock [sta::find_pin "[get_full_name [$start instance]]/CLK"]
-        if {$clock ne "NULL" && $clock ne ""} { lappend registers $clock }
-    }
-    return [lsort -unique $registers]
-}
-
 proc place_tap {buffer net} {
     global block
     set driver [$block findInst [sta::get_full_name [[driver_pin $net] instance]]]
@@ -236,7 +222,7 @@ foreach sram $srams {
     set name [$inst getName]
 
     set register_times {}
-    foreach pin [driving_registers $inst] {
+    foreach pin [lindex [driving_registers $inst] 1] {
         set time [arrival $pin $tap_corner]
         if {$time ne ""} { lappend register_times $time }
     }
@@ -304,7 +290,7 @@ foreach tap $taps {
     set line [format "%-32s tap %-28s" $name [$net getName]]
     foreach corner {fast slow} {
         set register_times {}
-        foreach pin [driving_registers $inst] { lappend register_times [arrival $pin $corner] }
+        foreach pin [lindex [driving_registers $inst] 1] { lappend register_times [arrival $pin $corner] }
         set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
         set lead [expr {$mean - [arrival [sta::find_pin $name/clk] $corner]}]
         append line [format "  %s: registers %.1f ps, macro lead %.1f ps" $corner $mean $lead]

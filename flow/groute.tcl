@@ -9,16 +9,8 @@ read_views
 read_corners {slow SS fast FF}
 read_db $build/repaired.odb
 
-# As at the clock tree, scan_en and test_mode stay free so that shift paths keep their hold repair.
-# The SDC is read on placement parasitics, so that its port budgets count from the register truly
-# at the mean clock arrival (flow/eco.tcl).
-set_wire_models
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
+read_constraints_on_placement
 
 file mkdir $build/reports
 

@@ -13,17 +13,9 @@ read_db $build/scan.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The flow times scan_en and test_mode free, so the shift paths from QN to SI also get hold repair.
-# Sign-off's modes fix both by case analysis. Port budgets follow the built tree, and the SDC is
-# read on placement parasitics, so that they count from the register truly at the mean clock
-# arrival (flow/eco.tcl).
-set_wire_models
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
+read_constraints_on_placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -53,14 +45,6 @@ proc port_register_errors {} {
         }
     }
     return $errors
-}
-
-proc sinks_of {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend sinks $iterm }
-    }
-    return $sinks
 }
 
 proc pin_name {iterm} {
@@ -123,7 +107,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $insts_before $name] || ![string match *__port_tap* $name]} continue
     set tap_net [[$inst findITerm Y] getNet]
-    set sinks [sinks_of $tap_net]
+    set sinks [input_iterms $tap_net]
     set before [tcl::mathfunc::max {*}[lmap iterm $sinks {dict get $errors_before [pin_name $iterm]}]]
     set after  [tcl::mathfunc::max {*}[lmap iterm $sinks {dict get $errors_after [pin_name $iterm]}]]
     if {$after <= $before - $port_gain} {
@@ -152,7 +136,7 @@ set moved_taps 0
 foreach inst [$block getInsts] {
     if {![string match *__port_tap* [$inst getName]]} continue
     lassign [$inst getLocation] bx by
-    set sinks [sinks_of [[$inst findITerm Y] getNet]]
+    set sinks [input_iterms [[$inst findITerm Y] getNet]]
     set reach 0.0
     foreach iterm $sinks {
         lassign [[$iterm getInst] getLocation] x y

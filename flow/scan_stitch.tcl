@@ -23,14 +23,6 @@ proc driver_of {net} {
     return ""
 }
 
-proc signal_inputs {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { lappend inputs $iterm }
-    }
-    return $inputs
-}
-
 proc is_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -51,7 +43,7 @@ proc clock_port {net} {
         if {[string match ICG* [[$inst getMaster] getName]]} {
             set net [[$inst findITerm CLK] getNet]
         } else {
-            set inputs [signal_inputs $inst]
+            set inputs [input_iterms $inst]
             if {[llength $inputs] != 1} { return "" }
             set net [[lindex $inputs 0] getNet]
         }
@@ -251,12 +243,7 @@ set chains [concat [lsort -real -index 0 [lrange $chains 0 end-1]] [lrange $chai
 set end_window  12.0
 set end_radius  80.0
 
-set_wire_models
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
+read_constraints_on_placement
 sta::find_timing_cmd 0
 
 set end_means [dict create]

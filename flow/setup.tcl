@@ -54,3 +54,15 @@ proc set_wire_models {} {
     source $platform/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# The flow times scan_en and test_mode free, so the shift paths from QN to SI also get hold repair.
+# Sign-off's modes fix both by case analysis. Read on placement parasitics, the SDC's port budgets
+# count from the register truly at the mean clock arrival (flow/eco.tcl).
+proc read_constraints_on_placement {} {
+    set_wire_models
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    read_sdc constraints/func.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_propagated_clock [all_clocks]
+}

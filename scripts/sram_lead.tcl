@@ -25,21 +25,6 @@ sta::find_timing_cmd 0
 
 set block [ord::get_db_block]
 
-# Clock pins of the registers in the input cone of a macro's data, address and control pins
-proc driving_registers {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
-        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-    set registers {}
-    foreach start [get_fanin -to $pins -startpoints_only] {
-        set clock [sta::find_pin "[get_full_name [$start instance]]/CLK"]
-        if {$clock ne "NULL" && $clock ne ""} { lappend registers $clock }
-    }
-    return [list $pins [lsort -unique $registers]]
-}
-
 # Single-input buffers and delay cells strung in front of one input pin
 proc buffers_in_front {iterm} {
     set count 0
