@@ -53,3 +53,4 @@ signoff10,1057d3d,make signoff from a clean checkout (empty build folder; every 
 route8,7d5a2f5 with runs/route8.patch,port registers aimed at the mean of all registers in the tree/scan/repair stages; from a clean checkout,9.1,0.0,15.0,0,0,,,repair -16.0/+13.1; groute +9.1/+15.0 TNS 0; route 0 markers (43 min); eco +8.9/+7.1; vt RVT 41.74%; port registers 25.9 ps from the mean by estimate at groute and 43.2 ps late extracted (rst)
 signoff11,7d5a2f5 with runs/route8.patch,make signoff on route8 (same folder),13.0,,7.4,0,0,101557,14160,SIGNOFF PASS: 28 passed incl. record 20 of 20; port skew 43.2 ps (rst late; signoff10 39.0); own checks all PASS; not taken: port-skew margin 1.3 ps against 5.5
 ci5,978b51b,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: rc=0 in 27.8 min (NUM_CORES 4); reset check PASS; bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
+signoff12,7c8099e,make signoff from a clean checkout (folded procedures; die goal),10.1,,7.2,0,0,101488,14154,SIGNOFF PASS: 28 passed incl. goals 2 of 2 (die 37324 um2 at most 37330) and record 20 of 20; figures equal signoff10; own checks all PASS; status 0 in 2 h 10 min
