@@ -130,17 +130,35 @@ final: vt
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's Liberty model is written in a session of its own
+# Each mode's constraints and each corner's Liberty model are written in a session of their own
 HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: final
-	$(call stage,handoff,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/handoff.tcl flow/timing_model.tcl $(SETUP) constraints/*.sdc,$(HANDOFF_DIR)/cqi_engine_fast.lib,\
+	$(call stage,handoff,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl $(SETUP) constraints/*.sdc,$(HANDOFF_DIR)/cqi_engine_fast.lib,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/handoff.log flow/handoff.tcl && \
+	    for mode in func shift; do \
+	        HANDOFF_MODE=$$mode $(OPENROAD) -log $(BUILD_DIR)/logs/handoff_sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; \
+	    done && \
 	    for corner in slow fast; do \
 	        MODEL_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/logs/timing_model_$$corner.log flow/timing_model.tcl || exit 1; \
 	    done)
+
+# The views as an integrator takes them: each Liberty model in a wrapper against the block's own
+# STA at its corner on a sign-off run's parasitics, and the abstract against the GDS and the port map
+handoff-check: handoff
+	@mkdir -p $(BUILD_DIR)/handoff_check
+	@status=0; \
+	for corner in slow:SS fast:FF; do \
+	    python3 scripts/try_liberty.py --corner $${corner#*:} --lib $(HANDOFF_DIR)/cqi_engine_$${corner%:*}.lib \
+	        --netlist $(HANDOFF_DIR)/cqi_engine.v --sdc $(HANDOFF_DIR)/cqi_engine_func.sdc \
+	        --spef $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef --work $(BUILD_DIR)/handoff_check/$${corner#*:} || status=1; \
+	done; \
+	$${PYTHON_EXE:-python3} scripts/check_lef.py --lef $(HANDOFF_DIR)/cqi_engine.lef \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --gds $(HANDOFF_DIR)/cqi_engine.gds \
+	    --netlist $(HANDOFF_DIR)/cqi_engine.v || status=1; \
+	exit $$status
 
 # IR feed points for the sign-off configuration, renewed whenever the outline changes
 .PHONY: power-sources

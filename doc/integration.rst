@@ -2,77 +2,369 @@
 Mayenne-CQI integration notes
 ===============================
 
-1. Hand-off
-===========
-
-The block is delivered as one flat hard macro, ``cqi_engine``. The views are built by
-``make handoff``, which first builds every flow stage that is missing or out of date, and are
-listed below. Each Liberty view is written in an OpenROAD session of its own, with only its
-corner loaded, from constraints without the block's own driving cells.
-
-============================== ===================================================
-View                           Contents
-============================== ===================================================
-GDS                            Layout streamed with the kit's layer map
-LEF                            Abstract with pins on the die edges and M7 supply pins
-Liberty, SS and FF             Timing views, one written per corner
-Verilog                        Final netlist, scan inserted
-SPEF                           Extracted parasitics; the kit has one set of
-                               extraction rules, which serves both corners
-SDC                            Constraints for ``func`` and ``shift``
-============================== ===================================================
-
-Figures that rest on the SRAM macros use their typical-only Liberty with a 10% derate, so
-they are estimates.
-
-The block is signed off on these views (run signoff9). The compute clock's port registers
-arrive within 39.0 ps of the mean clock arrival of all its registers at SS (last_sent, the
-furthest), against the 44.45 ps that the port budgets below assume, and clock slew is 45.6 ps
-at TT for 60. Figures from the sign-off run's clocks check, run signoff9.
-
-2. Clocks and resets
-====================
-
-Both clocks must run while either reset is asserted, because the reset synchronizers and
-every register use synchronous resets. A reset pulse must last at least three ``ctl_clk``
-cycles (12 ns). The two resets can be asserted in any order and alone. ``clk`` and
-``ctl_clk`` are asynchronous, and every crossing is inside the block.
-
-In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
-In ``func`` mode both must be held at 0.
-
-3. Port timing
-==============
-
-The block's port budgets are given below. Delays count from the mean arrival of the
-block's clock over all its registers; the port registers lie within 5% of the period of it.
-
-============== ================ ================ ============================================
-Interface      Input delay      Output delay     Neighbour
-============== ================ ================ ============================================
-``ch_*``       355 ps           355 ps           Channel estimator, abutting on the west
-``rpt_*``      445 ps           445 ps           CSI report formatter, east
-``reg_*``      1.8 ns           1.8 ns           Modem control, north
-``scan_*``     444 ps           444 ps           Chip test controller (``scan_in[15]`` and
-                                                 ``scan_out[15]`` on ``ctl_clk``)
-============== ================ ================ ============================================
-
-Each input is driven by the equivalent of ``BUFx2_ASAP7_75t_R`` and each output sees 5 fF.
-
-4. Power
+1. Block
 ========
 
-The block's supply pins are M7 straps. M8 and M9 belong to the chip grid. The static IR
-drop limit of 3% per rail is analysed with feed points on the M7 straps at a 20 um pitch,
-where the chip's M8 straps are assumed to cross. This pitch is an assumption, and the chip
-grid must give feed points at least as dense. The drop at the chip level adds to the
-block's, so the chip's share must leave the block's 3%.
+``cqi_engine`` is delivered as one flat hard macro on the ASAP7 kit. It holds the whole
+channel-quality engine with its six SRAM macros, and runs the compute clock ``clk`` at
+1.125 GHz (SS, 0.63 V, 100 C) and the register-port clock ``ctl_clk`` at 250 MHz. Signal and
+supply routing use M1 to M7 over the whole outline. M8 and M9 are left empty for the chip grid
+and for the chip's wiring over the block.
 
-The SRAM macros are counted at 3.0 mW for each 256x128 and 1.8 mW for the 256x64.
+Every figure in these notes names the run that measured it, and runs/runs.csv gives the
+commit of each run. The block was signed off in run signoff12 (``make signoff`` from a clean
+clone, SIGNOFF PASS with every project check passing).
 
-5. Idle behaviour
-=================
+The outline is given below.
 
-Between passes the unit clock gates are closed and only the root of the ``clk`` tree, the
+===================== ========================================= ==========
+Item                  Value                                     Run
+===================== ========================================= ==========
+Die                   242.946 x 153.630 um, origin at (0, 0)    signoff12
+Die area              37,323.8 um2                              signoff12
+Core                  238.626 x 149.310 um from (2.160, 2.160)  signoff12
+Core area             35,629.2 um2                              signoff12
+Macros                Six, on the south edge of the core
+Routing layers        M1 to M7
+Free for the chip     M8 and M9
+===================== ========================================= ==========
+
+The die follows from the synthesized cell area (11,493.2 um2) and the macro area
+(7,724.6 um2) at 54% utilization and an aspect ratio of 1.6, inside a 2.16 um margin, as the
+Mayenne-CQI block specification, section 7, derives it.
+
+2. Pins
+=======
+
+The pins are placed by flow/floorplan.tcl and do not move after the floorplan. Every signal
+pin is a 0.084 x 0.024 um shape on the die edge, on M4 on the west and east edges and on M5
+on the north edge. Every pin stands on a 0.096 um grid, and the pins of the channel stream,
+the report stream and the register-port group are packed at that pitch. No pin is on the
+south edge, where the SRAM macros stand.
+
+The pin map is given below by interface. Positions run along the edge, as y on the west and
+east edges and as x on the north edge.
+
+============== ====== ====== ====== ======================= ========================================
+Interface      Pins   Edge   Layer  Position (um)           Order along the edge
+============== ====== ====== ====== ======================= ========================================
+``ch_*``       147    West   M4     y 74.892 to 88.908      Bits in the pin placer's order
+``rpt_*``      35     East   M4     y 75.180 to 78.444      Bits in the pin placer's order
+``reg_*``      76     North  M5     x 115.692 to 123.468    Bits in the pin placer's order, mixed
+                                                            with the clocks, resets, ``scan_en``
+                                                            and ``scan_out[15]``
+``clk``        1      North  M5     x 115.596               West end of the register-port group
+``ctl_clk``    1      North  M5     x 116.268               In the register-port group
+``rst_n``      1      North  M5     x 123.180               In the register-port group
+``ctl_rst_n``  1      North  M5     x 121.644               In the register-port group
+``scan_en``    1      North  M5     x 121.452               In the register-port group
+``scan_in``,   32     North  M5     x 11.916 to 238.764     Chains 0 to 14 from west to east, each
+``scan_out``                                                pair within 4 um of the centre of its
+                                                            fifteenth of the die width. Chain 15 at
+                                                            x 117.324 (out) and 161.868 (in)
+``test_mode``  1      North  M5     x 240.876               East end of the north edge
+============== ====== ====== ====== ======================= ========================================
+
+The positions were read from the final database of signoff12, whose pins are those of its
+floorplan. The coordinates of each bit are those of the LEF view.
+
+3. Supplies and IR drop
+=======================
+
+The block's supply pins are its M7 straps, which run from south to north over the core. They
+are listed below.
+
+====== ====== ======= ============================ ================== ==========
+Net    Layer  Straps  Centre x (um)                Width x length     Run
+====== ====== ======= ============================ ================== ==========
+VDD    M7     24      5.248 + 10 k, k = 0 to 23    0.544 x 149.328 um signoff12
+VSS    M7     24      4.160 + 10 k, k = 0 to 23    0.544 x 149.328 um signoff12
+====== ====== ======= ============================ ================== ==========
+
+The straps run from y = 2.151 to 151.479 um. The chip grid must join every strap from M8.
+
+The IR analysis assumes that the chip's M8 straps cross the block's straps every 20 um, and
+feeds each rail only at those crossings. Each strap has seven feed points, at
+y = 12.151 + 20 k um (k = 0 to 6), so each rail has 168. flow/pdn.tcl writes the points from
+the straps of the grid database, and they are the power sources of the sign-off configuration
+(signoff/cqi_engine.sources.toml). The grid stage of signoff12 wrote the same points as that
+file. Sign-off's ir check puts the busy-window power of section 8 on the grid, fixes each rail
+at its 168 points alone, and reports the worst static drop against the TT supply of 0.7 V. The
+20 um pitch is an assumption, so the chip grid must give feed points at least as dense.
+Sparser feed points raise the block's drop above the figures below.
+
+The block's own drop is given below. The limit is 3% of the supply on each rail, and this is
+the block's share of the rail's budget. The chip grid's drop, from the bumps to the M8
+crossings, adds to the block's, so the chip's share must leave the block's 3%.
+
+====== ====== ================ =================================================== ==========
+Rail   Limit  Drop             Worst point                                         Run
+====== ====== ================ =================================================== ==========
+VDD    3%     1.11% (7.75 mV)  Clock buffer at (171.288, 25.65) um                 signoff12
+VSS    3%     1.00% (7.01 mV)  Clock tap of SRAM ``u_ch1`` at (71.847, 77.76) um   signoff12
+====== ====== ================ =================================================== ==========
+
+The power behind these figures counts the SRAM macros at their stated figures, so the drop is
+an estimate (section 11).
+
+4. Clocks
+=========
+
+4.1 Definitions
+---------------
+
+The clocks are given below. The two clocks are asynchronous, and every crossing between them
+is inside the block.
+
+========== ========== ========== ======================== ===========================
+Clock      ``func``   ``shift``  Uncertainty, setup/hold  Ports timed against it
+========== ========== ========== ======================== ===========================
+clk        0.889 ns   10 ns      27 ps / 8 ps             ``ch_*``, ``rpt_*``,
+                                                          ``scan_*[0]`` to ``[14]``
+ctl_clk    4.0 ns     10 ns      100 ps / 8 ps            ``reg_*``, ``scan_*[15]``
+========== ========== ========== ======================== ===========================
+
+Timing is signed off with derates of 5% on cells and nets, early and late, and of 10% on the
+SRAM macros.
+
+4.2 Insertion delay
+-------------------
+
+The port budgets of section 6 count from the mean clock arrival over all registers of the
+port's clock. The chip's clock tree must therefore clock the block's neighbours at that mean,
+and reach the block's clock pin earlier by the mean insertion delay below. The Liberty models
+are written with the block's tree propagated and a source latency of 0, so their arcs already
+contain the insertion delay.
+
+The insertion delay from each clock pin to the clock pins of the registers and of the SRAMs is
+given below, in ps. Each arrival lies midway between its early and late arrival under the
+derates, as the port budgets count it. Clock gates are not counted as sinks.
+
+========== ====== ========== ======= ======= ======= ======= ==========
+Clock      Corner Sinks      Count   Min     Mean    Max     Run
+========== ====== ========== ======= ======= ======= ======= ==========
+clk        SS     Registers  12,175  441.5   500.8   603.6   signoff12
+clk        SS     SRAMs      6       329.7   366.7   394.6   signoff12
+ctl_clk    SS     Registers  572     141.9   145.5   149.9   signoff12
+clk        FF     Registers  12,175  239.8   283.8   363.2   signoff12
+clk        FF     SRAMs      6       186.3   204.8   219.9   signoff12
+ctl_clk    FF     Registers  572     78.5    81.6    85.2    signoff12
+========== ====== ========== ======= ======= ======= ======= ==========
+
+scripts/clock_insertion.tcl read these figures from signoff12's final database and sign-off
+parasitics, one corner a session, under the ``func`` constraints. Its register means equal
+those of sign-off's clocks check, which also gives 361.6 ps for ``clk`` and 104.6 ps for
+``ctl_clk`` at TT. The SRAM branches are clocked early on purpose, to give the SRAM inputs hold
+margin (Mayenne-CQI design review, finding 5).
+
+4.3 Slew and port-register skew
+-------------------------------
+
+The clock slew and the spread of the port registers about the mean arrival, from sign-off's
+clocks check, are given below. The spread is the largest distance of a port register from
+the mean, over SS, TT and FF.
+
+=================================== ========== ============================================ ==========
+Figure                              Limit      Measured                                     Run
+=================================== ========== ============================================ ==========
+Clock slew at register pins, TT     60 ps      45.6 ps, 0 of 12,747 pins over               signoff12
+Port registers of ``clk``           44.45 ps   39.0 ps at SS (``last_sent``), 32.4 ps at    signoff12
+                                               TT, 31.6 ps at FF, 0 of 367 over
+Port registers of ``ctl_clk``       200 ps     4.3 ps at SS, 0 of 521 over                  signoff12
+=================================== ========== ============================================ ==========
+
+5. Resets
+=========
+
+The resets are given below. Each enters only its own two-flop synchronizer of plain
+flip-flops, and every register behind it has a synchronous reset.
+
+============= ======= ========= ===================== ===================================
+Port          Active  Domain    Synchronizer          Timing inside the block
+============= ======= ========= ===================== ===================================
+``rst_n``     Low     clk       ``u_rst_sync``        Asserted at the first ``clk`` edge
+                                                      that samples it low, released two
+                                                      ``clk`` edges after it rises
+``ctl_rst_n`` Low     ctl_clk   ``u_ctl_rst_sync``    Asserted at the first ``ctl_clk``
+                                                      edge that samples it low, released
+                                                      two ``ctl_clk`` edges after it rises
+============= ======= ========= ===================== ===================================
+
+Both clocks must run while either reset is asserted. A reset pulse must last at least three
+``ctl_clk`` cycles (12 ns). The two resets can be asserted in either order, together or
+alone. Each domain's synchronized reset is passed into the other domain, whose event
+detectors hold for four cycles after it ends, so a reset never makes an event. No port accepts
+a transfer from the first edge at which its domain is in reset, and ``ch_tready`` and
+``reg_ack`` stay low. What a reset of one domain alone does is given in the Mayenne-CQI
+interface specification, section 5.
+
+Both reset inputs are asynchronous. The path from each to its synchronizer is bounded to one
+period of its clock (889 ps and 4 ns) and has no hold check, so the chip can drive them from
+any clock domain.
+
+6. Port timing
+==============
+
+The port budgets are given below. They count from the mean clock arrival of the port's clock
+over all its registers (section 4.2), and every port register lies within 5% of the period of
+that mean (section 4.3). Each budget is the largest delay outside the block, and the same
+figure serves inputs and outputs. The least delay is 0 on every port.
+
+================= ================== ========== ========== ==================================
+Ports             Clock              ``func``   ``shift``  Neighbour
+================= ================== ========== ========== ==================================
+``ch_*``          clk                355 ps     355 ps     Channel estimator, abutting on the
+                                                           west
+``rpt_*``         clk                445 ps     445 ps     CSI report formatter, east
+``reg_*``         ctl_clk            1.8 ns     1.8 ns     Modem control, north
+``scan_in[i]``,   clk (chains 0 to   444 ps     6.0 ns     Chip test controller
+``scan_out[i]``   14), ctl_clk (15)
+================= ================== ========== ========== ==================================
+
+Each input is driven by the equivalent of ``BUFx2_ASAP7_75t_R`` and each output sees 5 fF,
+which is what the budgets assume. A weaker driver or a larger load must be paid for out of
+the budget. The Liberty models leave the driving cell out, so that the chip's own drivers are
+timed in its place.
+
+``scan_en`` and ``test_mode`` are held constant in each mode and are not timed. ``test_mode``
+is read by no cell inside the block and is kept for the chip's test controller.
+
+7. Scan
+=======
+
+The block has full scan in 16 chains of SDFH flip-flops, stitched after the clock tree is
+built. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+In ``func`` mode both are held at 0. Chains 0 to 14 run on ``clk`` and cover strips of the
+die from west to east, and chain 15 runs on ``ctl_clk``.
+
+The chains are given below, as the scan stage of signoff12 listed them.
+
+======= ========== ======== ================ ================
+Chain   Clock      Length   Input            Output
+======= ========== ======== ================ ================
+0       clk        812      ``scan_in[0]``   ``scan_out[0]``
+1       clk        812      ``scan_in[1]``   ``scan_out[1]``
+2       clk        811      ``scan_in[2]``   ``scan_out[2]``
+3       clk        812      ``scan_in[3]``   ``scan_out[3]``
+4       clk        812      ``scan_in[4]``   ``scan_out[4]``
+5       clk        811      ``scan_in[5]``   ``scan_out[5]``
+6       clk        812      ``scan_in[6]``   ``scan_out[6]``
+7       clk        812      ``scan_in[7]``   ``scan_out[7]``
+8       clk        811      ``scan_in[8]``   ``scan_out[8]``
+9       clk        812      ``scan_in[9]``   ``scan_out[9]``
+10      clk        812      ``scan_in[10]``  ``scan_out[10]``
+11      clk        811      ``scan_in[11]``  ``scan_out[11]``
+12      clk        812      ``scan_in[12]``  ``scan_out[12]``
+13      clk        812      ``scan_in[13]``  ``scan_out[13]``
+14      clk        811      ``scan_in[14]``  ``scan_out[14]``
+15      ctl_clk    572      ``scan_in[15]``  ``scan_out[15]``
+======= ========== ======== ================ ================
+
+The chains hold 12,747 flip-flops, every register of the block. The scan stage writes
+scan_chains.txt in the build folder, which names each flip-flop in shift order. A bit taken
+in at one rising edge reaches ``scan_out[i]`` after as many more edges as the chain is long
+less one. The SDFH flip-flop has only an inverted output, so every stage inverts, and a chain
+of odd length returns its pattern inverted. Each ``scan_in`` enters through a buffer.
+
+The project's shift check simulates the final netlist through all 16 chains at 100 MHz with
+both clocks running together. In signoff12 it passed with no bit missed. Only shift is
+constrained. Capture with ``scan_en`` at 0 is timed by the ``func`` constraints, and no test
+patterns are delivered.
+
+8. Power
+========
+
+The block's power at TT (0.7 V, 25 C) is given below. The busy window is the testbench's
+full-rate workload of 273 tones and 12 hypotheses (483.2 to 47,425.9 ns of the run). The idle
+window follows it (47,613.3 to 59,349.0 ns), with every unit clock gate closed.
+
+================================ =========== ===================================== ==========
+Figure                           Value       Source                                Run
+================================ =========== ===================================== ==========
+Busy, whole block                67.23 mW    Sign-off power check                  signoff12
+Busy, SRAM macros                35.79 mW    Sign-off power check (estimate)       signoff12
+Busy, clock network              10.07 mW    Sign-off power check                  signoff12
+Busy, leakage                    0.88 mW     Sign-off power check                  signoff12
+Busy, standard cells             27.91 mW    Idle-ratio check                      signoff12
+Idle, standard cells             1.17 mW     Idle-ratio check                      signoff12
+Idle, SRAM macros                0.77 mW     Idle-ratio check, by their Liberty    signoff12
+                                             (estimate)
+================================ =========== ===================================== ==========
+
+Sign-off's power check counts the SRAM macros by their Liberty and by the stated 3.0 mW for
+each 256x128 and 1.8 mW for the 256x64, so its figure is an estimate, and the chip should
+budget from it. The idle-ratio check is the project's own (scripts/idle_ratio.py). It reads
+the same windows from its own simulation of the final netlist with extracted parasitics.
+Its busy standard-cell figure is 3.5 mW below what sign-off's check leaves for the standard
+cells (31.44 mW), so the two figures are not interchangeable.
+
+Between passes the unit clock gates are closed, and only the root of the ``clk`` tree, the
 register port and the wake-up register of the ingress toggle. The block accepts a channel
 beat two cycles after ``ch_tvalid`` rises while its ingress gate is closed.
+
+9. Vt mix and idle ratio
+========================
+
+The block is handed over with the Vt mix and the idle ratio given below. Both come from the
+project's own checks on the final views, scripts/vt_mix.py and scripts/idle_ratio.py.
+
+=============================== ================ =================================== ==========
+Figure                          Limit            Measured                            Run
+=============================== ================ =================================== ==========
+RVT cells                       At least 35%     41.70% (42,316 of 101,488)          signoff12
+SLVT cells                      At most 25%      0.71% (720)                         signoff12
+Idle over busy power, standard  At most 14%      4.18% (1.17 over 27.91 mW)          signoff12
+cells, TT
+=============================== ================ =================================== ==========
+
+The remaining 57.59% of the cells (58,452) are LVT. Fill, decap and tap cells and the macros
+are not counted.
+
+10. Views
+=========
+
+``make handoff`` writes the views from the final database into build/handoff, after building
+every flow stage that is missing or out of date. The views are listed below with the check
+that each was given.
+
+========================== ======================================== ====================================
+File                       Contents                                 Check
+========================== ======================================== ====================================
+cqi_engine.gds             Layout, streamed with the kit's layer    A copy of the final GDS, which
+                           map and the cells' GDS                   sign-off's drc and lvs checks read
+cqi_engine.lef             Abstract with the outline, the signal    Read back against the GDS die and
+                           pins on the die edges, the M7 supply     the port map (scripts/check_lef.py)
+                           pins and the obstructions
+cqi_engine_slow.lib,       Timing models at SS and at FF, each      Compared with the block's own STA,
+cqi_engine_fast.lib        written in a session with one corner     interface by interface
+                                                                    (scripts/try_liberty.py)
+cqi_engine.v               Final netlist with scan                  Written from the final database,
+                                                                    as is final.v, on which sign-off
+                                                                    ran gatesim and equiv
+cqi_engine.spef            Extracted parasitics. The kit has one    None of its own. The Liberty models
+                           set of extraction rules for all corners  are written from it
+cqi_engine_func.sdc,       Standalone constraints of each mode,     Loaded in a fresh STA session and
+cqi_engine_shift.sdc       with the port budgets as numbers and     compared with the project's
+                           the units stated (ps, fF)                constraints
+========================== ======================================== ====================================
+
+The results of the view checks are given below.
+
+.. Placeholder: the three results below are to be filled from run views1.
+
+================================== ========================================= ==========
+Check                              Result                                    Run
+================================== ========================================= ==========
+SDC against the project's          PLACEHOLDER, to be filled from views1     views1
+Liberty against the block's STA    PLACEHOLDER, to be filled from views1     views1
+LEF against the GDS and port map   PLACEHOLDER, to be filled from views1     views1
+================================== ========================================= ==========
+
+11. Estimates
+=============
+
+The SRAM macros have a typical-only Liberty view. Timing through them carries a derate of
+10%, early and late, in place of the 5% of the standard cells. Every timing figure of a path
+that starts or ends at an SRAM is therefore an estimate, and so is every arc of the Liberty
+models that rests on such a path. The SRAM power of section 8, and the IR drop of section 3
+that follows from it, are estimates too.

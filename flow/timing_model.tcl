@@ -17,23 +17,17 @@ set handoff $::env(HANDOFF_DIR)
 read_spef $handoff/cqi_engine.spef
 
 # The model's arcs must not include the driving cell of the block's own SDC, which the parent
-# design replaces with its real drivers. A run-time copy of the constraints leaves it out.
-set model_sdc $build/model_constraints
-file mkdir $model_sdc
-foreach name {func cqi_engine} {
-    set source [open constraints/$name.sdc]
-    set text [read $source]
-    close $source
-    set text [regsub -all -line {^set_driving_cell .*$} $text ""]
-    set text [string map [list constraints/cqi_engine.sdc $model_sdc/cqi_engine.sdc] $text]
-    set copy [open $model_sdc/$name.sdc w]
-    puts -nonewline $copy $text
-    close $copy
-}
+# design replaces with its real drivers. A run-time copy of the handed-off constraints leaves it out.
+set source [open $handoff/cqi_engine_func.sdc]
+set text [read $source]
+close $source
 
-set ::clock_tree_built 1
-read_sdc $model_sdc/func.sdc
-set_propagated_clock [all_clocks]
+set model_sdc $build/model_func.sdc
+set copy [open $model_sdc w]
+puts -nonewline $copy [regsub -all -line {^set_driving_cell .*$} $text ""]
+close $copy
+
+read_sdc $model_sdc
 
 # The parent supplies the source latency
 set_clock_latency -source 0 [all_clocks]
