@@ -46,7 +46,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_FILES  = $(RTL_FILES) flow/config.mk flow/synth.tcl
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
        VERILOG_FILES="$(abspath $(RTL_FILES))"
 
@@ -171,16 +171,19 @@ power-sources: pdn
 
 SIGNOFF_CONFIG = signoff/cqi_engine.toml
 
+# Sign-off jobs of the bench and early checks. CI runs them beside the flow with one fewer.
+CHECK_JOBS ?= $(NUM_CORES)
+
 .PHONY: bench model-test early check-floorplan reset-check ci
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff_bench
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
 # CI stops at global placement, so these read the globally placed database
 early: gplace
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/gplaced.odb -j $(NUM_CORES) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/gplaced.odb -j $(CHECK_JOBS) --out build/signoff_early
 
 check-floorplan: gplace
 	FLOORPLAN_DB=$(BUILD_DIR)/floorplan.odb PLACED_DB=$(BUILD_DIR)/gplaced.odb FLOW_DIR=flow \

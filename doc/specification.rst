@@ -10,14 +10,58 @@ every rank and precoder hypothesis it receives the precoded channel, forms the M
 matrix, factors it as L D L^H without square roots, derives the post-MMSE SINR of each
 layer for a successive-cancellation receiver, maps each SINR to mutual information (MI),
 accumulates MI per codeword and subband, and at the end of a pass sends CQI reports. It is
-one flat level, ``cqi_engine``, on the ASAP7 kit, with six SRAM macros and about 50,000
-standard cells, and runs at 1.125 GHz (0.889 ns) at SS, 0.63 V, 100 C.
+one flat level, ``cqi_engine``, on the ASAP7 kit, with six SRAM macros and 83,967 standard
+cells at synthesis, and runs at 1.125 GHz (0.889 ns) at SS, 0.63 V, 100 C.
 
 A tone-hypothesis (TH) takes 32 / LANES cycles, where LANES is the number of complex
 multiply lanes in the Gram former and in the factor unit. LANES is 2, so a TH takes 16
 cycles. A pass of 273 tones and 12 hypotheses is 3,276 TH, or 52,416 cycles (46.6 us) of
 compute. Four such passes share a 500 us slot, so the engine is idle for more than half
 of it. The ports, registers and report format are given in the interface specification.
+
+1.1 Size
+--------
+
+The plan put the block at about 50,000 standard cells. Synthesis at LANES = 2 gives 83,967
+cells, 12,747 of them flip-flops (runs signoff9 and signoff12), and that count replaces the
+planned size. Most of the excess is in the multipliers, because a two-stage 18x18 multiplier
+maps to about 1,840 cells and the factor unit alone has ten (run synth1).
+
+LANES stays 2. At LANES = 1 a TH takes 32 cycles and a pass 104,832 cycles (93.2 us), so
+four passes take 373 us of the 500 us slot. The engine would then be idle for a quarter of
+the slot instead of more than half, which the idle-power target of section 8 rests on, and a
+pass would take nearly twice the throughput limit of section 5. LANES = 3 would need the
+factor loop to admit a TH every 11 cycles, which its 16-cycle recirculation with four TH
+interleaved does not give.
+
+The cells and flip-flops of each unit in the synthesized netlist of run signoff12 are listed
+below, as scripts/unit_census.py counts them. A flip-flop or macro carries its unit in its
+name, either as a prefix (``u_gram.``) or as the top-level net that it drives, whose driving
+instance the RTL gives. A gate that synthesis leaves unnamed counts to the unit whose
+flip-flops and macros its outputs reach, and a gate that reaches more than one unit (973) or a
+top-level output (88) is not attributed. The six macros are not included, and the total is
+the synthesis's own count less the macros.
+
+===================== ============== ======== ===========
+Module                Instance          Cells  Flip-flops
+===================== ============== ======== ===========
+``reset_sync``        2 instances           8           4
+``reg_port``          u_regs            2,603         570
+``pass_ctrl``         u_pass            1,239         596
+``clock_gate``        5 instances           5           0
+``ch_ingress``        u_ingress         1,282         503
+``ch_buffer``         u_ch_buffer       2,848         730
+``gram_former``       u_gram           15,202       2,221
+``factor_unit``       u_factor         24,800       3,020
+``factor_store``      u_fstore            873         363
+``sinr_unit``         u_sinr           11,411       1,471
+``mi_mapper``         u_mapper          6,170       1,196
+``mi_store``          u_mistore         1,236         229
+``cqi_quantizer``     u_quant          14,266       1,535
+``rpt_egress``        u_egress            963         309
+Not attributed                          1,061           0
+Total                                  83,967      12,747
+===================== ============== ======== ===========
 
 2. Data flow
 ============

@@ -54,3 +54,7 @@ route8,7d5a2f5 with runs/route8.patch,port registers aimed at the mean of all re
 signoff11,7d5a2f5 with runs/route8.patch,make signoff on route8 (same folder),13.0,,7.4,0,0,101557,14160,SIGNOFF PASS: 28 passed incl. record 20 of 20; port skew 43.2 ps (rst late; signoff10 39.0); own checks all PASS; not taken: port-skew margin 1.3 ps against 5.5
 ci5,978b51b,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: rc=0 in 27.8 min (NUM_CORES 4); reset check PASS; bench/coverage/mutants PASS; early PARTIAL with 4 passed; check_floorplan pass
 signoff12,7c8099e,make signoff from a clean checkout (folded procedures; die goal),10.1,,7.2,0,0,101488,14154,SIGNOFF PASS: 28 passed incl. goals 2 of 2 (die 37324 um2 at most 37330) and record 20 of 20; figures equal signoff10; own checks all PASS; status 0 in 2 h 10 min
+release1,36db37d,make signoff + make handoff + signoff run --release + make handoff-check from a clean checkout beside the lock,10.1,,7.2,0,0,101488,14154,SIGNOFF PASS 29 passed (lock 2 of 2; goals 2 of 2; record 20 of 20) in make signoff and in --release; own checks all PASS; handoff and handoff-check status 0; 2 h 27 min
+ci6,7c8099e,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: rc=0 in 25.1 min (NUM_CORES 4); trial with bench beside synthesis 22.4 min
+eco3,signoff12 final database,listed hold buffers routed in place (flow/eco_edits.tcl),,,,,,,,gcd: 6 nets rerouted, 0 markers; cqi_engine: stopped by a 12 GB guard while the router loaded 946178 guides; no after figures
+views1,36db37d,hand-off views tried on signoff12 final views,,,,,,,,SDC same worst slacks at SS; Liberty within 2.0 ps without derates; LEF pass
