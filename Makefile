@@ -244,3 +244,20 @@ signoff: final
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Listed edits on a routed database
+# ----------------------------------------------------------------------------
+
+# Buffer and resize edits from ECO_EDITS on a copy of a routed database (flow/eco_edits.tcl)
+ECO_DB  ?= $(BUILD_DIR)/final.odb
+ECO_DIR ?= $(BUILD_DIR)/eco_edits
+
+.PHONY: eco-edits
+eco-edits:
+	@test -n "$(ECO_EDITS)" || { echo "eco-edits: give ECO_EDITS=list"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	ECO_STEP=before ECO_DB=$(ECO_DB) ECO_EDITS=$(ECO_EDITS) ECO_OUT=$(ECO_DIR) \
+	    $(OPENROAD) -log $(ECO_DIR)/before.log flow/eco_edits.tcl
+	ECO_DB=$(ECO_DB) ECO_EDITS=$(ECO_EDITS) ECO_OUT=$(ECO_DIR) \
+	    $(OPENROAD) -log $(ECO_DIR)/eco_edits.log flow/eco_edits.tcl
