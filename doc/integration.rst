@@ -350,18 +350,20 @@ cqi_engine_shift.sdc       with the port budgets as numbers and     compared wit
 
 The results of the view checks are given below.
 
-.. Placeholder: the three results below are to be filled from run views1.
-
 ================================== ========================================= ==========
 Check                              Result                                    Run
 ================================== ========================================= ==========
-SDC against the project's          PLACEHOLDER, to be filled from views1     views1
-Liberty against the block's STA    PLACEHOLDER, to be filled from views1     views1
-LEF against the GDS and port map   PLACEHOLDER, to be filled from views1     views1
+SDC against the project's          Same worst slacks at SS; ports 0.7 ps     views1
+Liberty against the block's STA    Within 2.0 ps without derates             views1
+LEF against the GDS and port map   Pass; die and pins as specified           views1
 ================================== ========================================= ==========
 
 11. Estimates
 =============
+
+The Liberty models carry no derate, so the parent must derate the block's arcs itself. Each
+output's earliest clock-to-output is optimistic by up to 175 ps at SS (run views1), so hold across
+the boundary must be judged on the netlist and SPEF, with propagated clocks.
 
 The SRAM macros have a typical-only Liberty view. Timing through them carries a derate of
 10%, early and late, in place of the 5% of the standard cells. Every timing figure of a path
