@@ -130,30 +130,46 @@ final: vt
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each mode's constraints and each corner's Liberty model are written in a session of their own
+# Each mode's constraints, and each mode and corner's early and late Liberty models, are written in
+# a session of their own
 HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR
 
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = ss ff
+
 .PHONY: handoff handoff-check
 handoff: final
-	$(call stage,handoff,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl $(SETUP) constraints/*.sdc,$(HANDOFF_DIR)/cqi_engine_fast.lib,\
+	$(call stage,handoff,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl $(SETUP) constraints/*.sdc,$(HANDOFF_DIR)/cqi_engine_shift_ff_late.lib,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/handoff.log flow/handoff.tcl && \
-	    for mode in func shift; do \
+	    for mode in $(HANDOFF_MODES); do \
 	        HANDOFF_MODE=$$mode $(OPENROAD) -log $(BUILD_DIR)/logs/handoff_sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; \
-	    done && \
-	    for corner in slow fast; do \
-	        MODEL_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/logs/timing_model_$$corner.log flow/timing_model.tcl || exit 1; \
+	        for corner in $(HANDOFF_CORNERS); do \
+	            HANDOFF_MODE=$$mode MODEL_CORNER=$$corner $(OPENROAD) \
+	                -log $(BUILD_DIR)/logs/timing_model_$${mode}_$$corner.log flow/timing_model.tcl || exit 1; \
+	        done; \
 	    done)
 
-# The views as an integrator takes them: each Liberty model in a wrapper against the block's own
-# STA at its corner on a sign-off run's parasitics, and the abstract against the GDS and the port map
+# The resets are asynchronous and bounded inside the block by set_max_delay, so they have no arc
+HANDOFF_NO_ARC = rst_n ctl_rst_n
+
+# The views as an integrator takes them: each mode and corner's models in a wrapper against the
+# block's own STA on a sign-off run's parasitics, and the abstract against the GDS and the port map
 handoff-check: handoff
 	@mkdir -p $(BUILD_DIR)/handoff_check
 	@status=0; \
-	for corner in slow:SS fast:FF; do \
-	    python3 scripts/try_liberty.py --corner $${corner#*:} --lib $(HANDOFF_DIR)/cqi_engine_$${corner%:*}.lib \
-	        --netlist $(HANDOFF_DIR)/cqi_engine.v --sdc $(HANDOFF_DIR)/cqi_engine_func.sdc \
-	        --spef $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef --work $(BUILD_DIR)/handoff_check/$${corner#*:} || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in ss:SS ff:FF; do \
+	        report=$(BUILD_DIR)/handoff_check/$${mode}_$${corner#*:}.txt; \
+	        python3 scripts/try_liberty.py --mode $$mode --corner $${corner#*:} \
+	            --early $(HANDOFF_DIR)/cqi_engine_$${mode}_$${corner%:*}_early.lib \
+	            --late $(HANDOFF_DIR)/cqi_engine_$${mode}_$${corner%:*}_late.lib \
+	            --netlist $(HANDOFF_DIR)/cqi_engine.v --sdc $(HANDOFF_DIR)/cqi_engine_$$mode.sdc \
+	            --spef $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef --no-arc $(HANDOFF_NO_ARC) \
+	            --threads $(NUM_CORES) --work $(BUILD_DIR)/handoff_check/$${mode}_$${corner#*:} \
+	            > $$report 2>&1 || status=1; \
+	        grep -E '^(FAIL|NO ARC|PASS|try_liberty)' $$report; \
+	    done; \
 	done; \
 	$${PYTHON_EXE:-python3} scripts/check_lef.py --lef $(HANDOFF_DIR)/cqi_engine.lef \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --gds $(HANDOFF_DIR)/cqi_engine.gds \
@@ -189,8 +205,19 @@ check-floorplan: gplace
 	FLOORPLAN_DB=$(BUILD_DIR)/floorplan.odb PLACED_DB=$(BUILD_DIR)/gplaced.odb FLOW_DIR=flow \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
+# The pin table of the integration notes, renewed whenever the floorplan's pins change
+.PHONY: pin-table
+pin-table: floorplan
+	PIN_DB=$(BUILD_DIR)/floorplan.odb PIN_TABLE=doc/pin_table.rst $(OPENROAD) scripts/pin_table.tcl
+
 reset-check:
 	sh tests/reset_check/run_reset_check.sh
+
+# The idle-power target rests on every unit clock stopping while its unit is idle: the workload
+# runs on the RTL and each gated clock's edges are counted while the engine is idle
+.PHONY: gate-idle
+gate-idle:
+	sh tests/gate_idle/run_gate_idle.sh
 
 ci: model-test reset-check bench gplace early check-floorplan
 
@@ -230,7 +257,7 @@ sram-lead: final
 
 # Every stage is rebuilt as needed, then the sign-off command and each project check run. All of
 # them run even after a failure, and any failure fails the target.
-PROJECT_CHECKS = reset-check check-floorplan scan-check idle-ratio vt-mix
+PROJECT_CHECKS = reset-check gate-idle check-floorplan scan-check idle-ratio vt-mix
 
 # SIGNOFF_ARGS passes more options to the sign-off command, such as --record after a change that
 # moves the recorded figures

@@ -36,37 +36,50 @@ Mayenne-CQI block specification, section 7, derives it.
 2. Pins
 =======
 
-The pins are placed by flow/floorplan.tcl and do not move after the floorplan. Every signal
-pin is a 0.084 x 0.024 um shape on the die edge, on M4 on the west and east edges and on M5
-on the north edge. Every pin stands on a 0.096 um grid, and the pins of the channel stream,
-the report stream and the register-port group are packed at that pitch. No pin is on the
-south edge, where the SRAM macros stand.
+Every signal pin has a fixed place, set by a rule in flow/floorplan.tcl, and no pin moves after
+the floorplan. Each is a 0.192 x 0.024 um shape that touches the die edge, on M4 on the west and
+east edges and on M5 on the north edge, centred on a routing track of its layer (0.048 um
+pitch). No pin is on the south edge, where the SRAM macros stand. Offsets run along the edge
+from the die's south-west corner, as y on the west and east edges and as x on the north edge,
+and give the centre of the pin.
 
-The pin map is given below by interface. Positions run along the edge, as y on the west and
-east edges and as x on the north edge.
+The rule places each interface as follows. Within each interface the bits run in order, at a
+pitch of 0.096 um (two tracks).
 
-============== ====== ====== ====== ======================= ========================================
-Interface      Pins   Edge   Layer  Position (um)           Order along the edge
-============== ====== ====== ====== ======================= ========================================
-``ch_*``       147    West   M4     y 74.892 to 88.908      Bits in the pin placer's order
-``rpt_*``      35     East   M4     y 75.180 to 78.444      Bits in the pin placer's order
-``reg_*``      76     North  M5     x 115.692 to 123.468    Bits in the pin placer's order, mixed
-                                                            with the clocks, resets, ``scan_en``
-                                                            and ``scan_out[15]``
-``clk``        1      North  M5     x 115.596               West end of the register-port group
-``ctl_clk``    1      North  M5     x 116.268               In the register-port group
-``rst_n``      1      North  M5     x 123.180               In the register-port group
-``ctl_rst_n``  1      North  M5     x 121.644               In the register-port group
-``scan_en``    1      North  M5     x 121.452               In the register-port group
-``scan_in``,   32     North  M5     x 11.916 to 238.764     Chains 0 to 14 from west to east, each
-``scan_out``                                                pair within 4 um of the centre of its
-                                                            fifteenth of the die width. Chain 15 at
-                                                            x 117.324 (out) and 161.868 (in)
-``test_mode``  1      North  M5     x 240.876               East end of the north edge
-============== ====== ====== ====== ======================= ========================================
+============== ====== ====== ====== =================== ================================================
+Interface      Pins   Edge   Layer  Offset (um)         Order along the edge
+============== ====== ====== ====== =================== ================================================
+``ch_*``       147    West   M4     74.892 to 88.908    ``ch_tdata[0]`` to ``[127]`` from south to
+                                                        north, then ``ch_tuser[0]`` to ``[15]``,
+                                                        ``ch_tlast``, ``ch_tvalid`` and ``ch_tready``
+``rpt_*``      35     East   M4     75.180 to 78.444    ``rpt_data[0]`` to ``[31]`` from south to north,
+                                                        then ``rpt_last``, ``rpt_valid`` and
+                                                        ``rpt_ready``
+North group    84     North  M5     115.596 to 123.948  From west to east: ``scan_in[15]``, ``clk``,
+                                                        ``rst_n``, ``scan_en``, ``test_mode``,
+                                                        ``ctl_clk``, ``ctl_rst_n``, ``reg_req``,
+                                                        ``reg_we``, ``reg_addr[0]`` to ``[7]``,
+                                                        ``reg_wdata[0]`` to ``[31]``, ``reg_ack``,
+                                                        ``reg_irq``, ``reg_rdata[0]`` to ``[31]``,
+                                                        ``scan_out[15]``. A free slot lies on each
+                                                        side of ``clk`` and ``ctl_clk``
+``scan_in``,   30     North  M5     7.980 to 234.924    Chains 0 to 14 from west to east, each pair
+``scan_out``                                            (in, then out, 0.192 um apart) centred on its
+                                                        fifteenth of the die width. The pair of chain
+                                                        7, whose centre falls in the north group,
+                                                        stands 2 um west of the group
+============== ====== ====== ====== =================== ================================================
 
-The positions were read from the final database of signoff12, whose pins are those of its
-floorplan. The coordinates of each bit are those of the LEF view.
+The streams keep the spans that the pin placer gave release 1.0, on which the block's closure
+rests, with the bits now in a fixed order and the handshake beside its data. The register port
+sits with its unit at the middle of the north edge, with the clocks and resets. Spans chosen
+from the data flow alone were tried and missed setup at global route (section 11).
+
+The table below gives every signal pin, in order along each edge. It is generated from the
+floorplan database (make pin-table), and the floorplan check of the project holds every pin of
+the placed block to it, to the nanometre.
+
+.. include:: pin_table.rst
 
 3. Supplies and IR drop
 =======================
@@ -327,36 +340,125 @@ are not counted.
 every flow stage that is missing or out of date. The views are listed below with the check
 that each was given.
 
-========================== ======================================== ====================================
-File                       Contents                                 Check
-========================== ======================================== ====================================
-cqi_engine.gds             Layout, streamed with the kit's layer    A copy of the final GDS, which
-                           map and the cells' GDS                   sign-off's drc and lvs checks read
-cqi_engine.lef             Abstract with the outline, the signal    Read back against the GDS die and
-                           pins on the die edges, the M7 supply     the port map (scripts/check_lef.py)
-                           pins and the obstructions
-cqi_engine_slow.lib,       Timing models at SS and at FF, each      Compared with the block's own STA,
-cqi_engine_fast.lib        written in a session with one corner     interface by interface
-                                                                    (scripts/try_liberty.py)
-cqi_engine.v               Final netlist with scan                  Written from the final database,
-                                                                    as is final.v, on which sign-off
-                                                                    ran gatesim and equiv
-cqi_engine.spef            Extracted parasitics. The kit has one    None of its own. The Liberty models
-                           set of extraction rules for all corners  are written from it
-cqi_engine_func.sdc,       Standalone constraints of each mode,     Loaded in a fresh STA session and
-cqi_engine_shift.sdc       with the port budgets as numbers and     compared with the project's
-                           the units stated (ps, fF)                constraints
-========================== ======================================== ====================================
+============================== ======================================== ====================================
+File                           Contents                                 Check
+============================== ======================================== ====================================
+cqi_engine.gds                 Layout, streamed with the kit's layer    A copy of the final GDS, which
+                               map and the cells' GDS                   sign-off's drc and lvs checks read
+cqi_engine.lef                 Abstract with the outline, the signal    Read back against the GDS die and
+                               pins on the die edges, the M7 supply     the port map (scripts/check_lef.py)
+                               pins and the obstructions
+cqi_engine_MODE_CORNER_early   Liberty models of each mode at SS and    Every arc compared with the block's
+.lib, cqi_engine_MODE_CORNER   FF, as a pair of early and late files    own STA on sign-off parasitics
+_late.lib                      (section 10.1)                           (scripts/try_liberty.py)
+cqi_engine.v                   Final netlist with scan                  Written from the final database,
+                                                                        as is final.v, on which sign-off
+                                                                        ran gatesim and equiv
+cqi_engine.spef                Extracted parasitics. The kit has one    None of its own. The Liberty models
+                               set of extraction rules for all corners  are written from it
+cqi_engine_func.sdc,           Standalone constraints of each mode,     Loaded in a fresh STA session and
+cqi_engine_shift.sdc           with the port budgets as numbers and     compared with the project's
+                               the units stated (ps, fF)                constraints
+============================== ======================================== ====================================
 
-The results of the view checks are given below.
+10.1 Liberty models
+-------------------
 
-================================== ========================================= ==========
-Check                              Result                                    Run
-================================== ========================================= ==========
-SDC against the project's          Same worst slacks at SS; ports 0.7 ps     views1
-Liberty against the block's STA    Within 2.0 ps without derates             views1
-LEF against the GDS and port map   Pass; die and pins as specified           views1
-================================== ========================================= ==========
+The block is modelled by eight Liberty files, one early and one late file for each mode and
+corner. They are listed below.
+
+================================ ====== ====== ===================================
+File                             Mode   Corner Loaded with
+================================ ====== ====== ===================================
+cqi_engine_func_ss_early.lib     func   SS     ``read_liberty -corner ss -min``
+cqi_engine_func_ss_late.lib      func   SS     ``read_liberty -corner ss -max``
+cqi_engine_func_ff_early.lib     func   FF     ``read_liberty -corner ff -min``
+cqi_engine_func_ff_late.lib      func   FF     ``read_liberty -corner ff -max``
+cqi_engine_shift_ss_early.lib    shift  SS     ``read_liberty -corner ss -min``
+cqi_engine_shift_ss_late.lib     shift  SS     ``read_liberty -corner ss -max``
+cqi_engine_shift_ff_early.lib    shift  FF     ``read_liberty -corner ff -min``
+cqi_engine_shift_ff_late.lib     shift  FF     ``read_liberty -corner ff -max``
+================================ ====== ====== ===================================
+
+Both files of a pair must be loaded, the early one for the min (early) analysis and the late one
+for the max (late) analysis. The two hold the same cell ``cqi_engine`` with the same pins and arcs
+and differ only in their values, so a timer pairs them arc by arc. A single file read for both
+analyses is optimistic: the late file alone gives the latest clock-to-output to hold checks.
+
+Each pair is written from the final database and the hand-off SPEF by flow/timing_model.tcl, in
+an STA session that loads the constraints of one mode and the libraries of one corner. Every
+figure is measured with the block's own STA over a grid of clock transition, input transition
+and output load, with the clock tree propagated. The arcs are given below.
+
+======================== ======================================== ========================================
+Arc                      Early file                               Late file
+======================== ======================================== ========================================
+Clock to output          Earliest arrival at the output after     Latest arrival at the output after the
+(``rising_edge``)        the clock edge at the block's clock pin  clock edge at the block's clock pin
+Output transition        Least transition at the output           Greatest transition at the output
+Setup (``setup_rising``) Worst setup requirement at the input     Same as the early file
+Hold (``hold_rising``)   Worst hold requirement at the input      Same as the early file
+Input capacitance        Least capacitance of the port net, pins  Greatest capacitance of the port net
+                         and wire
+======================== ======================================== ========================================
+
+The tables are indexed by the transition at the clock pin (5, 20 and 80 ps) and by the output load
+(1, 2.5, 5, 10, 20 and 40 fF) or the transition at the input (5, 10, 20, 40, 80 and 160 ps). The
+pins carry the last value of each axis as ``max_capacitance`` and ``max_transition``, and the chip
+must keep within them. Setup and hold are given separately for a rising and a falling input.
+
+10.2 Derates in the models
+--------------------------
+
+The arcs already contain the block's sign-off derates: 0.95 early and 1.05 late on the cells and
+nets of the block, and 0.90 early and 1.10 late on the SRAM macros. Clock to output counts the
+late clock path and the late data path for the late file, and the early ones for the early file.
+Setup counts the late data path against the early capture clock, and hold the early data path
+against the late capture clock. Setup and hold times of the flip-flops are not derated, as in the
+block's own constraints.
+
+The chip must therefore not derate the block's arcs again. A derate set on the model's cell takes
+precedence over a global one, so in OpenSTA the chip excludes the block with::
+
+    set blocks [get_lib_cells {cqi_engine_func_ss_early/cqi_engine cqi_engine_func_ss_late/cqi_engine}]
+    set_timing_derate -early 1.0 -cell_delay $blocks
+    set_timing_derate -late  1.0 -cell_delay $blocks
+    set_timing_derate -early 1.0 -cell_check $blocks
+    set_timing_derate -late  1.0 -cell_check $blocks
+
+The chip's own derates still apply to its nets into and out of the block. Clock uncertainty and
+source latency are not in the arcs, and the chip applies its own. Because the block's clock tree
+is inside the arcs, the chip cannot remove clock reconvergence pessimism inside the block.
+
+10.3 What the models hold
+-------------------------
+
+Every signal input that the block times against a clock has a setup and a hold arc, and every
+output a clock-to-output arc, in each mode. The ports that have no arc are listed below.
+
+=========================== ====== ==========================================================
+Ports                       Mode   Reason
+=========================== ====== ==========================================================
+``rst_n``, ``ctl_rst_n``    Both   Asynchronous. The path to each synchronizer is bounded
+                                   inside the block by set_max_delay (section 5)
+``scan_en``, ``test_mode``  Both   Held constant by case analysis in each mode
+=========================== ====== ==========================================================
+
+No input reaches an output without passing a register, in either mode, so the models have no
+combinational arc. flow/timing_model.tcl stops with an error if such a path appears. Paths from
+an input to registers of the other clock are bounded inside the block by set_max_delay and have
+no arc. The models hold no power, noise or current-source data.
+
+In the ``shift`` mode the clock gates are held open by ``scan_en`` through their SE inputs.
+With SE held at 1, OpenSTA keeps only the falling-edge arc of each ICGx1 gate (the gate's
+conditional arc, whose condition is then always true, disables the unconditional one), so every
+register behind a gate, the report outputs among them, would have no clock. In the block's own
+STA on the committed shift constraints, ``report_checks -to rpt_valid`` answers ``No paths
+found.``, and only 697 of 12,753 register clock pins see their active edge. The sign-off command
+times these registers itself. The handed-off shift constraints declare the gates' SE pins
+don't-care (set_logic_dc), which keeps the unconditional arc, so the gated registers and the
+report outputs are timed there and in the shift models. Each SE pin then stands as an
+unconstrained endpoint, because ``scan_en`` is constant in the mode.
 
 11. Estimates
 =============

@@ -20,10 +20,11 @@ set db    [ord::get_db]
 
 file mkdir $build/reports
 
-# Parasitics come from the router's wires, extracted with the platform's rules, for both corners.
+# Parasitics come from the router's wires, extracted with the platform's rules as sign-off
+# extracts them (vias at the rules' resistance), for both corners.
 # A swapped cell's nets lose theirs, so they are read again after every round.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/reports/eco.spef
 
 proc refresh_parasitics {} {

@@ -149,7 +149,7 @@ foreach edit $edits {
 proc report_timing {when spef} {
     global sdc_file watched
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef

@@ -174,31 +174,102 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pins
 # ----------------------------------------------------------------------------
 
-# Scan chain 15 is the ctl_clk chain (flow/scan_stitch.tcl), whose flops lie with the register
-# port in the middle of the north edge. Chains 0 to 14 are stitched in strips from west to east,
-# each starting and ending at the north edge, so their port pairs stand over their strips.
-set scan_chains 16
-set ctl_chain   15
-set west_pins  [get_ports {ch_*}]
-set east_pins  [get_ports {rpt_*}]
-set north_mid  [get_ports [list reg_* clk ctl_clk rst_n ctl_rst_n \
-                    "scan_in\[$ctl_chain\]" "scan_out\[$ctl_chain\]"]]
-set north_rest [get_ports {test_mode scan_en}]
+# Every signal pin has a fixed place, so that a neighbour can floorplan against it. Pins stand on
+# the tracks of M4 (west and east) and M5 (north), at a pitch in whole tracks.
+set track_offset 0.012
+set track_pitch  0.048
+set pin_width    0.024
+set pin_length   0.192
 
-set third [expr {$die_width / 3}]
-set_io_pin_constraint -pin_names $west_pins  -region left:*
-set_io_pin_constraint -pin_names $east_pins  -region right:*
-set_io_pin_constraint -pin_names $north_mid  -region top:[format %.2f-%.2f $third [expr {2 * $third}]]
-set_io_pin_constraint -pin_names $north_rest -region top:*
-
-set strip [expr {$die_width / ($scan_chains - 1)}]
-for {set index 0} {$index < $scan_chains - 1} {incr index} {
-    set centre [expr {($index + 0.5) * $strip}]
-    set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$index\]" "scan_out\[$index\]"]] \
-        -region top:[format %.2f-%.2f [expr {$centre - 4.0}] [expr {$centre + 4.0}]]
+proc on_track {value} {
+    global track_offset track_pitch
+    return [expr {$track_offset + round(($value - $track_offset) / $track_pitch) * $track_pitch}]
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+proc ports_by_bit {pattern} {
+    set bits {}
+    foreach port [get_ports $pattern] {
+        set name [get_name $port]
+        if {![regexp {\[(\d+)\]$} $name -> index]} { set index 0 }
+        lappend bits [list $index $name]
+    }
+    if {[llength $bits] == 0} { error "no port matches $pattern" }
+    set names {}
+    foreach bit [lsort -integer -index 0 $bits] { lappend names [lindex $bit 1] }
+    return $names
+}
+
+set placed_pins {}
+proc place_row {edge names start pitch} {
+    global die_width die_height pin_width pin_length placed_pins
+    set offset $start
+    foreach name $names {
+        if {$name ne "-"} {
+            if {[dict exists $placed_pins $name]} { error "port $name is placed twice" }
+            switch $edge {
+                west  { place_pin -pin_name $name -layer M4 -location [list 0 $offset] \
+                            -pin_size [list $pin_length $pin_width] -force_to_die_boundary }
+                east  { place_pin -pin_name $name -layer M4 -location [list $die_width $offset] \
+                            -pin_size [list $pin_length $pin_width] -force_to_die_boundary }
+                north { place_pin -pin_name $name -layer M5 -location [list $offset $die_height] \
+                            -pin_size [list $pin_width $pin_length] -force_to_die_boundary }
+            }
+            dict set placed_pins $name $edge
+        }
+        set offset [expr {$offset + $pitch}]
+    }
+}
+
+# Channel and report streams, west and east edges, at the spans and pitch of release 1.0, on which
+# its closure rests. Bits run from south to north, each interface's handshake after its data.
+set stream_pitch 0.096
+set ch_names [concat [ports_by_bit {ch_tdata[*]}] [ports_by_bit {ch_tuser[*]}] [get_name [get_ports ch_tlast]] \
+                  [get_name [get_ports ch_tvalid]] [get_name [get_ports ch_tready]]]
+place_row west $ch_names [on_track 74.892] $stream_pitch
+set rpt_names [concat [ports_by_bit {rpt_data[*]}] [get_name [get_ports rpt_last]] \
+                   [get_name [get_ports rpt_valid]] [get_name [get_ports rpt_ready]]]
+place_row east $rpt_names [on_track 75.180] $stream_pitch
+
+# Register port, clocks, resets and test controls, north edge, from where release 1.0 had them,
+# beside the register-port unit near the middle of the edge. The register port's request side
+# comes first and its response after, each with its handshake beside the data.
+# A free slot on each side of a clock pin keeps data pins off it. Chain 15, the ctl_clk chain, has
+# its pair at the ends of the group.
+set scan_chains 16
+set ctl_chain   15
+set north_pitch 0.096
+set north_names [concat \
+    [list "scan_in\[$ctl_chain\]" - clk - rst_n scan_en test_mode - ctl_clk - ctl_rst_n] \
+    [get_name [get_ports reg_req]] [get_name [get_ports reg_we]] \
+    [ports_by_bit {reg_addr[*]}] [ports_by_bit {reg_wdata[*]}] \
+    [get_name [get_ports reg_ack]] [get_name [get_ports reg_irq]] [ports_by_bit {reg_rdata[*]}] \
+    [list "scan_out\[$ctl_chain\]"]]
+set north_span  [expr {([llength $north_names] - 1) * $north_pitch}]
+set north_start [on_track 115.596]
+place_row north $north_names $north_start $north_pitch
+
+# Chains 0 to 14 are stitched in strips from west to east (flow/scan_stitch.tcl), each starting and
+# ending at the north edge, so each pair stands over the middle of its strip. The middle strip's
+# centre falls inside the register-port group, so its pair stands just west of the group.
+set strip [expr {$die_width / ($scan_chains - 1)}]
+set north_end [expr {$north_start + $north_span}]
+for {set index 0} {$index < $scan_chains - 1} {incr index} {
+    set centre [expr {($index + 0.5) * $strip}]
+    if {$centre > $north_start - 2.0 && $centre < $north_end + 2.0} {
+        set centre [expr {$north_start - 2.0}]
+    }
+    place_row north [list "scan_in\[$index\]" "scan_out\[$index\]"] \
+        [on_track [expr {$centre - $north_pitch}]] [expr {2 * $north_pitch}]
+}
+
+# Every signal port must have been placed by the rules above
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed_pins [$bterm getName]]} {
+        error "port [$bterm getName] has no place in the pin plan"
+    }
+}
+puts "pins placed: [dict size $placed_pins]"
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -26,8 +26,8 @@ file copy -force $build/final.gds $handoff/cqi_engine.gds
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so one SPEF serves both corners. Vias take the
-# technology LEF's resistance, as in the eco and vt stages.
+# The kit has one set of extraction rules, so one SPEF serves both corners. It is extracted
+# as sign-off extracts, with the rules' via resistance.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff/cqi_engine.spef

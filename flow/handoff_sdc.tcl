@@ -27,6 +27,15 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# With SE held at 1 by scan_en, OpenSTA keeps only the falling-edge arc of each clock gate, so a
+# chip reading the shift constraints would leave every gated register and the report outputs
+# untimed. The gates' test enable is declared don't-care in the written file, which keeps their
+# clock arc. Each SE pin then stands as an unconstrained endpoint, since scan_en is constant.
+if {$mode eq "shift"} {
+    set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] \
+        -filter "lib_pin_name == SE"]
+}
+
 set written $build/handoff_$mode.sdc
 write_sdc -no_timestamp -digits 4 $written
 

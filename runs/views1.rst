@@ -173,8 +173,10 @@ exactly that delay in a trial on a small netlist.
 A first hand-off extracted its SPEF with ``-lef_res``. Its models were up to 8.5 ps from the
 block STA on signoff12's parasitics even without derates (reg_wdata[0] setup at FF). Extracted
 with the rules' via resistance, as sign-off extracts, the SPEF is the same size as signoff12's
-and the models came within 2.0 ps, so flow/handoff.tcl now extracts that way. The figures above
-are from that hand-off.
+and the models came within 2.0 ps. The figures above are from that trial hand-off, made with a
+working copy of flow/handoff.tcl. The committed flow/handoff.tcl of release 1.0, and the eco, vt
+and eco-edits stages, still extracted with ``-lef_res``. Release 1.1 drops it in all four, so
+every stage extracts as sign-off does (run release2).
 
 None of the port paths tried passes through an SRAM macro (no fakeram cell on any of the 26 worst
 paths), and every port meets a register. The models were made with the SRAMs' typical-only

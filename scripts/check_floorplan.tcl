@@ -153,18 +153,23 @@ proc edge_of {box die} {
     return inside
 }
 
-set pin_plan {
-    ch_*      west
-    rpt_*     east
-    reg_*     north
-    clk       north
-    ctl_clk   north
-    rst_n     north
-    ctl_rst_n north
-    scan_*    north
-    test_mode north
+# Every signal pin must stand where the pin table of the integration notes puts it: same edge,
+# layer and offset along the edge (to the nanometre), so the order along each edge holds as well.
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "doc/pin_table.rst"}]
+set stated {}
+set handle [open $pin_table]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s+"([^"]+)",\s*(\w+),\s*(M\d+),\s*([0-9.]+)\s*$} $line -> name edge layer offset]} {
+        dict set stated $name [list $edge $layer $offset]
+    }
 }
+close $handle
+if {[dict size $stated] == 0} {
+    fail "no pin rows read from $pin_table"
+}
+
 set top_layer 7
+set signal_ports 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -176,28 +181,36 @@ foreach bterm [$block getBTerms] {
         }
         continue
     }
-    set planned ""
-    foreach {pattern edge} $pin_plan {
-        if {[string match $pattern $name]} { set planned $edge; break }
-    }
-    if {$planned eq ""} {
-        fail "port $name belongs to no planned group"
+    incr signal_ports
+    if {![dict exists $stated $name]} {
+        fail "port $name is not in the pin table"
         continue
     }
-    set pins [$bterm getBPins]
-    if {[llength $pins] == 0} {
-        fail "port $name has no pin"
+    lassign [dict get $stated $name] planned_edge planned_layer planned_offset
+    set shapes {}
+    foreach pin [$bterm getBPins] { lappend shapes {*}[$pin getBoxes] }
+    if {[llength $shapes] != 1} {
+        fail "port $name has [llength $shapes] pin shapes, expected one"
         continue
     }
-    foreach pin $pins {
-        foreach shape [$pin getBoxes] {
-            set edge [edge_of $shape $die]
-            if {$edge ne $planned} { fail "port $name on the $edge edge, planned $planned" }
-            set layer [[$shape getTechLayer] getName]
-            if {[scan $layer M%d level] != 1 || $level > $top_layer} { fail "port $name on $layer" }
-        }
+    set shape [lindex $shapes 0]
+    set edge  [edge_of $shape $die]
+    set layer [[$shape getTechLayer] getName]
+    if {$edge in {west east}} {
+        set offset [microns [expr {([$shape yMin] + [$shape yMax]) / 2.0}]]
+    } else {
+        set offset [microns [expr {([$shape xMin] + [$shape xMax]) / 2.0}]]
+    }
+    if {$edge ne $planned_edge} { fail "port $name on the $edge edge, stated $planned_edge" }
+    if {$layer ne $planned_layer} { fail "port $name on $layer, stated $planned_layer" }
+    if {abs($offset - $planned_offset) > 0.0005} {
+        fail [format "port %s at %.3f um along the %s edge, stated %.3f um" $name $offset $edge $planned_offset]
     }
 }
+foreach name [dict keys $stated] {
+    if {[$block findBTerm $name] eq "NULL"} { fail "pin table names $name, which is no port" }
+}
+puts "signal pins held to $pin_table: $signal_ports"
 
 # ----------------------------------------------------------------------------
 # Routing layers

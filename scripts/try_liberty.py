@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # try_liberty.py
-# Block Liberty model against the block's own STA
+# Early and late Liberty models against the block's own STA
 # ----------------------------------------------------------------------------
 
 import argparse
-import json
+import fnmatch
 import os
 import re
 import subprocess
@@ -22,15 +22,93 @@ LIBRARIES = [
 ]
 MACROS = ["fakeram_256x128.lib", "fakeram_256x64.lib"]
 
-# One input and one output of each interface, and the scan pair of the ctl_clk chain
-DEFAULT_PORTS = [
-    "ch_tvalid", "ch_tdata[0]", "ch_tready",
-    "rpt_ready", "rpt_valid",
-    "reg_req", "reg_wdata[0]", "reg_ack", "reg_rdata[0]",
-    "scan_in[0]", "scan_out[0]", "scan_in[15]", "scan_out[15]",
-]
-
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[^\s(){}:;,"]+|[(){}:;,]')
+
+# Both sessions run the same procedure. Clock-to-output is the arrival at the output less the
+# launching clock edge, earliest and latest over the transitions. A check is the requirement at
+# the input against the clock pin, from the worst path of each path group: data delay less capture
+# latency plus setup time, and capture latency plus hold time less data delay. Uncertainty and
+# port delays cancel, and paths under set_max_delay are listed, not compared.
+MEASURE = r"""
+proc measure {path} {
+    set out [open $path w]
+    sta::find_timing_cmd 0
+    foreach port [all_inputs] {
+        set pin [sta::get_port_pin $port]
+        set name [get_full_name $port]
+        if {[sta::is_clock_src $pin]} {
+            puts $out "clock\t$name"
+            continue
+        }
+        set value [sta::pin_case_logic_value $pin]
+        if {$value in {0 1}} {
+            puts $out "constant\t$name\t$value"
+            continue
+        }
+        puts $out "input\t$name"
+        set worst {}
+        foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 1] {
+            if {[$end is_path_delay]} {
+                set clock [$end target_clk]
+                puts $out "bounded\t$name\t[expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]"
+                continue
+            }
+            if {[$end is_output_delay]} {
+                puts $out "through\t$name\t[get_full_name [$end pin]]"
+                continue
+            }
+            if {![$end is_check] && ![$end is_gated_clock] && ![$end is_latch_check] && ![$end is_data_check]} continue
+            set path [$end path]
+            set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+            set capture [$end target_clk_delay]
+            if {[$end min_max] eq "max"} {
+                set check setup
+                set figure [expr {$data - $capture + [$end margin]}]
+            } else {
+                set check hold
+                set figure [expr {$capture + [$end margin] - $data}]
+            }
+            set edge [[$end target_clk_edge] transition]
+            set edge [expr {$edge eq "rise" || $edge eq "^" ? "rise" : "fall"}]
+            set key [list [get_name [$end target_clk]] $edge $check]
+            if {![dict exists $worst $key] || $figure > [dict get $worst $key]} {
+                dict set worst $key $figure
+            }
+        }
+        dict for {key figure} $worst {
+            puts $out "check\t$name\t[join $key \t]\t[format %.4f [expr {$figure * 1e12}]]"
+        }
+    }
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        puts $out "output\t$name"
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        set found {}
+        foreach transition {rise fall} {
+            foreach side {min max} {
+                set paths [$vertex path_iterator $transition $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) clk_src } [$path tag] -> clock mark]} continue
+                    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+                    set key [list $clock $edge $side]
+                    if {[dict exists $found $key]} {
+                        set time [tcl::mathfunc::$side $time [dict get $found $key]]
+                    }
+                    dict set found $key $time
+                }
+                $paths finish
+            }
+        }
+        dict for {key time} $found {
+            puts $out "arrival\t$name\t[join $key \t]\t[format %.4f [expr {$time * 1e12}]]"
+        }
+    }
+    puts $out "done"
+    close $out
+}
+"""
 
 
 class LibertyError(Exception):
@@ -73,7 +151,6 @@ def liberty_groups(text):
                 position += 1
                 body["attributes"][name] = unquote(tokens[position])
                 position += 1
-                # write_timing_model leaves some simple attributes without their semicolon
                 if position < len(tokens) and tokens[position] == ";":
                     position += 1
             elif tokens[position] == "(":
@@ -117,15 +194,12 @@ def model_pins(library_path, cell_name):
     def add_pin(group, direction):
         arcs = []
         for timing in group["groups"]:
-            if timing["kind"] != "timing":
-                continue
-            related = timing["attributes"].get("related_pin")
-            kind = timing["attributes"].get("timing_type", "combinational")
-            arcs.append((kind, related))
+            if timing["kind"] == "timing":
+                arcs.append((timing["attributes"].get("timing_type", "combinational"),
+                             timing["attributes"].get("related_pin")))
         pins[group["arguments"][0]] = {
             "direction": group["attributes"].get("direction", direction),
-            "clock": group["attributes"].get("clock") == "true",
-            "arcs": arcs,
+            "arcs": sorted(arcs),
         }
 
     for group in cells[0]["groups"]:
@@ -135,35 +209,16 @@ def model_pins(library_path, cell_name):
             name = group["arguments"][0]
             bus_type = types.get(group["attributes"].get("bus_type"))
             if bus_type is None:
-                raise LibertyError(f"bus {name} has no type")
+                raise LibertyError(f"{library_path}: bus {name} has no type")
             buses[name] = (int(bus_type["bit_from"]), int(bus_type["bit_to"]), group["attributes"].get("direction"))
             for member in group["groups"]:
                 if member["kind"] == "pin":
                     add_pin(member, group["attributes"].get("direction"))
-    return pins, buses
+    return library["arguments"][0], pins, buses
 
 
 # ----------------------------------------------------------------------------
-# Constraints read from the handed-off SDC
-# ----------------------------------------------------------------------------
-
-def sdc_context(sdc_path):
-    with open(sdc_path) as source:
-        text = source.read()
-    clocks = {}
-    for match in re.finditer(r"^create_clock -name (\S+) -period (\S+)\s.*\[get_ports \{?([^}\]]+)\}?\]", text, re.M):
-        clocks[match.group(3).strip()] = (match.group(1), float(match.group(2)))
-    loads = {}
-    for match in re.finditer(r"^set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", text, re.M):
-        for port in match.group(2).split():
-            loads[port] = float(match.group(1))
-    if not clocks:
-        raise LibertyError(f"{sdc_path}: no create_clock on a port")
-    return clocks, loads
-
-
-# ----------------------------------------------------------------------------
-# STA sessions
+# Sessions
 # ----------------------------------------------------------------------------
 
 def kit_libraries(platform, corner):
@@ -178,13 +233,9 @@ def kit_libraries(platform, corner):
     return paths
 
 
-def tcl_port(name):
-    return "[get_ports {" + name + "}]"
-
-
-def run_sta(script_path, log_path):
+def run_sta(script_path, log_path, threads):
     with open(log_path, "w") as log:
-        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script_path],
+        status = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script_path],
                                 stdout=log, stderr=subprocess.STDOUT).returncode
     with open(log_path) as log:
         errors = [line.rstrip() for line in log if line.startswith("Error")]
@@ -192,89 +243,92 @@ def run_sta(script_path, log_path):
         raise LibertyError(f"sta ended with status {status} ({log_path}): " + "; ".join(errors[:5]))
 
 
-def report_lines(checks, work, prefix):
-    lines = []
-    for index, (port, arc, _) in enumerate(checks):
-        direction = "-from" if arc in ("setup", "hold") else "-to"
-        side = "max" if arc in ("setup", "clock-to-output max") else "min"
-        path = os.path.join(work, f"{prefix}_{index:02d}.json")
-        lines.append(f"report_checks {direction} {tcl_port(port)} -path_delay {side} -format json > {path}")
-    return lines
+def read_figures(path):
+    figures = {"ports": {}, "clock": set(), "constant": {}, "bounded": {}, "through": {}, "arcs": {}}
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines or lines[-1] != "done":
+        raise LibertyError(f"{path} is incomplete")
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        kind = fields[0]
+        try:
+            if kind in ("input", "output") and len(fields) == 2:
+                figures["ports"][fields[1]] = kind
+            elif kind == "clock" and len(fields) == 2:
+                figures["clock"].add(fields[1])
+            elif kind == "constant" and len(fields) == 3:
+                figures["constant"][fields[1]] = fields[2]
+            elif kind in ("bounded", "through") and len(fields) == 3:
+                figures[kind].setdefault(fields[1], set()).add(fields[2])
+            elif kind == "check" and len(fields) == 6:
+                figures["arcs"][(fields[1], fields[4], fields[2], fields[3])] = float(fields[5])
+            elif kind == "arrival" and len(fields) == 6:
+                check = "clock-to-output " + fields[4]
+                figures["arcs"][(fields[1], check, fields[2], fields[3])] = float(fields[5])
+            else:
+                raise ValueError(kind)
+        except ValueError:
+            raise LibertyError(f"{path}: cannot read the line '{line}'")
+    return figures
 
 
-def figure(path, arc):
-    try:
-        with open(path) as source:
-            text = source.read()
-        # Warnings that the report raises land in the same file, ahead of the JSON
-        report = json.loads(text[text.index("{"):])
-        check = report["checks"][0]
-        arrival = check["data_arrival_time"]
-        if arc in ("setup", "hold"):
-            start = check["source_path"][0]["arrival"]
-            capture = check["target_clock_path"][-1]["arrival"] - check["target_clock_path"][0]["arrival"]
-            margin = check["margin"]
-            data = arrival - start
-            value = data - capture + margin if arc == "setup" else capture + margin - data
-        else:
-            launch = check.get("source_clock_path") or check["source_path"]
-            value = arrival - launch[0]["arrival"]
-    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
-        raise LibertyError(f"{path}: no {arc} figure ({type(error).__name__}: {error})")
-    return value * 1e12
+# The reference pins are the block's own registers, which the wrapper does not have. Port delays
+# cancel in every figure, so they stay, counted from the clock edge. The shift constraints' don't-care
+# values on the clock gates' test enables are inside the model already.
+def port_constraints(sdc_text):
+    text = sdc_text.replace("\\\n", " ")
+    text = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text)
+    commands = [line for line in text.splitlines()
+                if not line.lstrip().startswith(("#", "set_logic_dc"))]
+    if any("-reference_pin" in line or "get_pins" in line for line in commands):
+        raise LibertyError("the constraints name pins inside the block that the wrapper cannot hold")
+    return text
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
-    parser.add_argument("--lib", required=True, help="the block's Liberty model of that corner")
+    parser.add_argument("--early", required=True, help="early model, min arcs (read_liberty -min)")
+    parser.add_argument("--late", required=True, help="late model, max arcs (read_liberty -max)")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--sdc", required=True, help="the handed-off func constraints")
+    parser.add_argument("--spef", required=True, help="sign-off parasitics of the corner")
+    parser.add_argument("--sdc", required=True, help="handed-off constraints of the mode")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--ports", nargs="+", default=DEFAULT_PORTS)
-    parser.add_argument("--without-derates-and-drivers", action="store_true", dest="plain",
-                        help="block STA on a copy of the SDC without set_timing_derate and set_driving_cell, "
-                             "as the model is made")
+    parser.add_argument("--no-arc", nargs="*", default=[], dest="no_arc",
+                        help="signal ports, or glob patterns, known to have no arc in this mode")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--cell", default="cqi_engine")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
+    failures = []
 
     try:
-        pins, buses = model_pins(options.lib, options.cell)
-        clocks, loads = sdc_context(options.sdc)
+        early_name, early_pins, buses = model_pins(options.early, options.cell)
+        late_name, late_pins, _ = model_pins(options.late, options.cell)
         libraries = kit_libraries(options.platform, options.corner)
+        with open(options.sdc) as source:
+            sdc_text = source.read()
+        port_sdc = port_constraints(sdc_text)
     except (OSError, LibertyError) as error:
         sys.exit(f"try_liberty: {error}")
 
     # ------------------------------------------------------------------------
-    # Ports and arcs named in the model
+    # The two models
     # ------------------------------------------------------------------------
 
-    missing = []
-    checks = []
-    for port in options.ports:
-        pin = pins.get(port)
-        if pin is None:
-            missing.append(f"{port}: not a pin of {options.cell} in {options.lib}")
-            continue
-        wanted = ["setup_rising", "hold_rising"] if pin["direction"] == "input" else ["rising_edge"]
-        for kind in wanted:
-            related = [clock for arc_kind, clock in pin["arcs"] if arc_kind == kind and clock in clocks]
-            if not related:
-                missing.append(f"{port}: no {kind} arc from a clock of the SDC")
-                continue
-            clock = related[0]
-            if kind == "rising_edge":
-                checks.append((port, "clock-to-output max", clock))
-                checks.append((port, "clock-to-output min", clock))
-            else:
-                checks.append((port, kind.split("_")[0], clock))
-    if missing:
-        for line in missing:
-            print(f"MISSING {line}")
-        sys.exit(f"try_liberty: {len(missing)} ports or arcs missing from the model")
+    # OpenSTA pairs the cells of a -min and a -max library arc by arc, so both must list the
+    # same pins and arcs
+    for name in sorted(set(early_pins) | set(late_pins)):
+        early = early_pins.get(name)
+        late = late_pins.get(name)
+        if early is None or late is None:
+            failures.append(f"{name}: pin in only one of the early and late models")
+        elif early != late:
+            failures.append(f"{name}: the early and late models differ in direction or arcs")
 
     # ------------------------------------------------------------------------
     # Wrapper netlist with the block as one cell
@@ -285,11 +339,10 @@ def main():
     for name, (bit_from, bit_to, direction) in sorted(buses.items()):
         ports.append(name)
         declarations.append(f"  {direction} [{bit_from}:{bit_to}] {name};")
-    for name, pin in sorted(pins.items()):
-        if "[" in name:
-            continue
-        ports.append(name)
-        declarations.append(f"  {pin['direction']} {name};")
+    for name, pin in sorted(late_pins.items()):
+        if "[" not in name:
+            ports.append(name)
+            declarations.append(f"  {pin['direction']} {name};")
     wrapper = os.path.join(options.work, "wrapper.v")
     with open(wrapper, "w") as netlist:
         netlist.write(f"// Generated by scripts/try_liberty.py\nmodule {options.cell}_wrapper ({', '.join(ports)});\n")
@@ -301,78 +354,135 @@ def main():
     # Sessions
     # ------------------------------------------------------------------------
 
-    read_libraries = [f"define_corners {options.corner}"]
-    read_libraries += [f"read_liberty {path}" for path in libraries]
+    read_kit = "\n".join(f"read_liberty {path}" for path in libraries)
+    block_figures = os.path.join(options.work, "block.tsv")
+    model_figures = os.path.join(options.work, "model.tsv")
 
-    block_sdc = options.sdc
-    if options.plain:
-        block_sdc = os.path.join(options.work, "block_plain.sdc")
-        with open(options.sdc) as source, open(block_sdc, "w") as copy:
-            for line in source:
-                if not line.startswith(("set_timing_derate", "set_driving_cell")):
-                    copy.write(line)
-
+    # Without the reference pins no port path shares a clock path with its capture, so the worst
+    # slack of a path group is also its worst requirement. A load that the constraints set after
+    # the parasitics is timed wrongly, so the SPEF comes last.
+    block_sdc_path = os.path.join(options.work, "block.sdc")
+    with open(block_sdc_path, "w") as copy:
+        copy.write(port_sdc)
     block_script = os.path.join(options.work, "block.tcl")
     with open(block_script, "w") as script:
-        script.write("\n".join(read_libraries) + "\n")
-        script.write(f"read_verilog {options.netlist}\nlink_design {options.cell}\n")
-        script.write(f"read_spef {options.spef}\nread_sdc {block_sdc}\n")
-        script.write("\n".join(report_lines(checks, options.work, "block")) + "\n")
+        script.write(f"{read_kit}\nread_verilog {options.netlist}\nlink_design {options.cell}\n")
+        script.write(f"read_sdc {block_sdc_path}\nread_spef {options.spef}\n")
+        script.write(MEASURE + f"measure {block_figures}\n")
 
+    # As the chip reads the views: early and late models for min and max, the block's drivers,
+    # loads and derates, and no derate on the block's own arcs, which already carry them
+    wrapper_sdc_path = os.path.join(options.work, "wrapper.sdc")
+    with open(wrapper_sdc_path, "w") as copy:
+        copy.write(re.sub(r"^current_design .*$", "", port_sdc, flags=re.M))
+        copy.write(f"\nset_timing_derate -early 1.0 -cell_delay [get_lib_cells {{{early_name}/{options.cell} {late_name}/{options.cell}}}]\n")
+        copy.write(f"set_timing_derate -late 1.0 -cell_delay [get_lib_cells {{{early_name}/{options.cell} {late_name}/{options.cell}}}]\n")
+        copy.write(f"set_timing_derate -early 1.0 -cell_check [get_lib_cells {{{early_name}/{options.cell} {late_name}/{options.cell}}}]\n")
+        copy.write(f"set_timing_derate -late 1.0 -cell_check [get_lib_cells {{{early_name}/{options.cell} {late_name}/{options.cell}}}]\n")
     model_script = os.path.join(options.work, "model.tcl")
     with open(model_script, "w") as script:
-        script.write("\n".join(read_libraries) + "\n")
-        script.write(f"read_liberty {options.lib}\nread_verilog {wrapper}\nlink_design {options.cell}_wrapper\n")
-        for port, (clock, period) in sorted(clocks.items()):
-            script.write(f"create_clock -name {clock} -period {period} {tcl_port(port)}\n")
-        # With ideal clocks, OpenSTA takes the model's clock tree path as ideal too, and the
-        # clock-to-output comes out short by the block's insertion delay
-        script.write("set_propagated_clock [all_clocks]\n")
-        for port, arc, clock in checks:
-            name = clocks[clock][0]
-            if arc in ("setup", "hold"):
-                script.write(f"set_input_delay 0 -clock {name} {tcl_port(port)}\n")
-            elif arc == "clock-to-output max":
-                script.write(f"set_output_delay 0 -clock {name} {tcl_port(port)}\n")
-                if port not in loads:
-                    sys.exit(f"try_liberty: the SDC sets no load on {port}")
-                script.write(f"set_load {loads[port]} {tcl_port(port)}\n")
-        script.write("\n".join(report_lines(checks, options.work, "model")) + "\n")
+        script.write(f"{read_kit}\nread_liberty -min {options.early}\nread_liberty -max {options.late}\n")
+        script.write(f"read_verilog {wrapper}\nlink_design {options.cell}_wrapper\nread_sdc {wrapper_sdc_path}\n")
+        script.write(MEASURE + f"measure {model_figures}\n")
 
     try:
-        run_sta(block_script, os.path.join(options.work, "block.log"))
-        run_sta(model_script, os.path.join(options.work, "model.log"))
-    except LibertyError as error:
+        run_sta(block_script, os.path.join(options.work, "block.log"), options.threads)
+        run_sta(model_script, os.path.join(options.work, "model.log"), options.threads)
+        block = read_figures(block_figures)
+        model = read_figures(model_figures)
+    except (OSError, LibertyError) as error:
+        for line in failures:
+            print(f"FAIL {line}")
         sys.exit(f"try_liberty: {error}")
 
     # ------------------------------------------------------------------------
-    # Table
+    # Comparison
     # ------------------------------------------------------------------------
 
-    failures = []
-    rows = []
-    for index, (port, arc, clock) in enumerate(checks):
-        values = []
-        for prefix in ("model", "block"):
-            try:
-                values.append(figure(os.path.join(options.work, f"{prefix}_{index:02d}.json"), arc))
-            except LibertyError as error:
-                failures.append(str(error))
-                values.append(None)
-        rows.append((port, f"{arc} ({clocks[clock][0]})", *values))
+    # A name with a bit index is taken as it stands, since brackets are a class in a pattern
+    def matches(port, pattern):
+        return port == pattern or fnmatch.fnmatchcase(port, pattern)
 
-    plain = " without derates and driving cells" if options.plain else ""
-    print(f"corner {options.corner}; model {options.lib}; block STA on {options.spef}{plain}; times in ps")
-    print(f"{'port':<14} {'arc':<30} {'model':>9} {'block STA':>10} {'difference':>11}")
-    for port, arc, model, block in rows:
-        if model is None or block is None:
-            print(f"{port:<14} {arc:<30} {'-':>9} {'-':>10} {'-':>11}")
-        else:
-            print(f"{port:<14} {arc:<30} {model:9.1f} {block:10.1f} {model - block:+11.1f}")
+    def listed(port):
+        return any(matches(port, pattern) for pattern in options.no_arc)
+
+    rows = []
+    notes = []
+    for port, direction in sorted(block["ports"].items()):
+        if model["ports"].get(port) != direction:
+            failures.append(f"{port}: {direction} of the block, not of the model")
+            continue
+        for target in block["through"].get(port, ()):
+            failures.append(f"{port}: reaches {target} without a register, which no arc compared here holds")
+        block_arcs = {key: value for key, value in block["arcs"].items() if key[0] == port}
+        model_arcs = {key: value for key, value in model["arcs"].items() if key[0] == port}
+        if not block_arcs:
+            bounded = block["bounded"].get(port)
+            reason = f"bounded by set_max_delay only ({', '.join(sorted(bounded))})" if bounded else "no clocked path"
+            if listed(port):
+                notes.append(f"NO ARC {port}: {reason}, listed")
+            else:
+                failures.append(f"{port}: no arc in the block's timing or the model ({reason})")
+            if model_arcs:
+                notes.append(f"EXTRA {port}: the model has {len(model_arcs)} arcs the block does not time")
+            continue
+        if listed(port):
+            failures.append(f"{port}: listed as having no arc, but the block times it")
+        for key, block_value in sorted(block_arcs.items()):
+            _, arc, clock, edge = key
+            model_value = model_arcs.get(key)
+            label = f"{arc} ({clock} {edge})"
+            if model_value is None:
+                failures.append(f"{port}: {label} missing from the model")
+                rows.append((port, label, None, block_value, "MISSING"))
+                continue
+            # Optimistic is a later earliest output, an earlier latest output, or a smaller
+            # setup or hold requirement
+            if arc == "clock-to-output min":
+                excess = model_value - block_value
+            else:
+                excess = block_value - model_value
+            verdict = "ok"
+            if excess > options.tolerance:
+                verdict = "FAIL"
+                failures.append(f"{port}: {label} optimistic by {excess:.1f} ps "
+                                f"(model {model_value:.1f}, block {block_value:.1f})")
+            rows.append((port, label, model_value, block_value, verdict))
+        for key in sorted(set(model_arcs) - set(block_arcs)):
+            notes.append(f"EXTRA {port}: {key[1]} ({key[2]} {key[3]}) in the model only")
+    for port in sorted(set(model["ports"]) - set(block["ports"])):
+        failures.append(f"{port}: a port of the model, not of the block")
+    for pattern in options.no_arc:
+        if not any(matches(port, pattern) for port in block["ports"]):
+            failures.append(f"{pattern}: listed as having no arc, but matches no signal port of the block")
+
+    # ------------------------------------------------------------------------
+    # Report
+    # ------------------------------------------------------------------------
+
+    print(f"mode {options.mode}, corner {options.corner}; models {options.early}, {options.late}; "
+          f"block STA on {options.spef}; times in ps; difference is model less block")
+    print(f"{'port':<16} {'arc':<40} {'model':>9} {'block':>9} {'diff':>8}  verdict")
+    for port, label, model_value, block_value, verdict in rows:
+        model_text = "-" if model_value is None else f"{model_value:.1f}"
+        difference = "-" if model_value is None else f"{model_value - block_value:+.1f}"
+        print(f"{port:<16} {label:<40} {model_text:>9} {block_value:9.1f} {difference:>8}  {verdict}")
+    for line in notes:
+        print(line)
+    print(f"clocks: {', '.join(sorted(block['clock']))}; constants: "
+          + ", ".join(f"{port}={value}" for port, value in sorted(block["constant"].items())))
+
+    compared = sum(1 for row in rows if row[2] is not None)
+    margins = [(row[2] - row[3]) * (-1 if row[1].startswith("clock-to-output min") else 1)
+               for row in rows if row[2] is not None]
+    if margins:
+        print(f"{compared} arcs compared; the model is pessimistic by at most {max(margins):.1f} ps "
+              f"and optimistic by at most {max(0.0, -min(margins)):.1f} ps")
+    for line in failures:
+        print(f"FAIL {line}")
     if failures:
-        for line in failures:
-            print(f"UNREAD {line}")
-        sys.exit(f"try_liberty: {len(failures)} figures could not be read")
+        sys.exit(f"try_liberty: {options.mode} {options.corner}: {len(failures)} failures")
+    print(f"try_liberty: {options.mode} {options.corner}: PASS, {compared} arcs within {options.tolerance} ps or pessimistic")
 
 
 if __name__ == "__main__":

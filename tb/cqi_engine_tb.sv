@@ -1227,11 +1227,13 @@ module cqi_engine_tb;
     run_pass(D, 0, 0);
   endtask
 
-  // One hypothesis and odd sizes, sums on a CQI threshold and one below it, then sums
-  // that move across a threshold with one rounding step of the factor loop
+  // One hypothesis and odd sizes, sums on a CQI threshold and one below it, sums that
+  // move across a threshold with one rounding step of the factor loop, then Gram
+  // off-diagonals that round to zero from below
   task automatic test_small_setups();
-    string names [11] = '{"single", "one_hyp", "odd", "max_sb", "wide_sb", "ignored_hyp",
-                          "knife_at", "knife_below", "knife_deep_at", "knife_deep_below", "probe_factor"};
+    string names [12] = '{"single", "one_hyp", "odd", "max_sb", "wide_sb", "ignored_hyp",
+                          "knife_at", "knife_below", "knife_deep_at", "knife_deep_below", "probe_factor",
+                          "round_zero"};
     power_up();
     foreach (names[i]) begin
       load(A, names[i]);

@@ -474,6 +474,7 @@ def build_all():
     build_knife(reports)
     build_high_tag(reports)
     build_probes(reports)
+    build_round_zero(reports)
     return reports
 
 
@@ -811,6 +812,116 @@ def build_probes(reports):
                    for total, shifted, layers in zip(sums, moved, (hyp.n1, hyp.n2)) if layers)
     reports["probe_factor"] = write_case("probe_factor", setup, clean_beats(setup, words),
                                          note="one tone, CQI moved by a pivot saturation or a trailing LSB")
+
+
+# ============================================================================
+# Gram rounding of small negative parts
+# ============================================================================
+
+HADAMARD = ((1, 1, 1, 1), (1, -1, 1, -1), (1, 1, -1, -1), (1, -1, -1, 1))
+
+
+def real_parts_channel(rng):
+    """Real Hadamard columns with small imaginary parts: the real part of every Gram
+    off-diagonal is the sum of products of the small parts alone."""
+    gains = [rng.randint(1300, 1900) for _ in range(4)]
+    small = [[rng.randint(-4, 4) for _ in range(4)] for _ in range(4)]
+    return [[(gains[col] * HADAMARD[col][row], small[col][row]) for col in range(4)] for row in range(4)]
+
+
+def imaginary_parts_channel(rng, hyp, big, small):
+    """Factor position big lies on Hadamard row 0 at full scale. The others lie on rows 1 and 2
+    at mid scale, each with a small part on row 3, or (small) on row 3 alone. Every off-diagonal
+    without the big position is then a product of small parts."""
+    coefficients = {big: {0: complex(rng.randint(1700, 1900), 0)}}
+    middle = [position for position in range(hyp.rank) if position not in (big, small)]
+    for direction, position in zip((1, 2), middle):
+        coefficients[position] = {direction: complex(rng.randint(300, 700), rng.randint(-300, 300)),
+                                  3: complex(rng.randint(-4, 4), rng.randint(-4, 4))}
+    if small is not None:
+        coefficients[small] = {3: complex(rng.randint(-4, 4), rng.randint(-4, 4))}
+    channel = random_channel(rng, 300.0)
+    for position, terms in coefficients.items():
+        for row in range(4):
+            value = sum(weight * HADAMARD[direction][row] for direction, weight in terms.items())
+            channel[row][hyp.perm[position]] = (int(value.real), int(value.imag))
+    return channel
+
+
+def raw_off(channel, hyp, entry):
+    """Unscaled (re, im) of one off-diagonal in bundle order."""
+    i, k = model.OFF_ORDER[entry]
+    col_i = hyp.perm[i]
+    col_k = hyp.perm[k]
+    re = sum(channel[row][col_i][0] * channel[row][col_k][0] + channel[row][col_i][1] * channel[row][col_k][1]
+             for row in range(4))
+    im = sum(channel[row][col_i][0] * channel[row][col_k][1] - channel[row][col_i][1] * channel[row][col_k][0]
+             for row in range(4))
+    return re, im
+
+
+def sums_with_off(channel, hyp, sigma2, entry=None, part=None):
+    """MI sums of one TH, with one part of one scaled off-diagonal at the positive limit."""
+    diag, off, shift = model.gram(channel, hyp, sigma2)
+    if entry is not None:
+        off = list(off)
+        value = list(off[entry])
+        value[part] = (1 << 17) - 1
+        off[entry] = tuple(value)
+    lower, recips = model.ldl(diag, off, shift)
+    return model.codeword_mi(model.layer_t(lower, recips, hyp, sigma2), hyp)
+
+
+def round_zero_channel(rng, rank, targets, draw, sigma2):
+    """Channel and hypothesis whose target parts (entry, part) all lie in [-2^(s-1), -1] for
+    the normalization shift s, and whose MI sums move when any of them is at the positive limit."""
+    for _ in range(100000):
+        perm = [0, 1, 2, 3]
+        rng.shuffle(perm)
+        hyp = model.Hypothesis(rank=rank, n1=rng.randint(1, rank), perm=perm, mod1=3, mod2=3)
+        channel = draw(hyp)
+        shift = model.gram(channel, hyp, sigma2)[2]
+        if shift < 1 or not all(-(1 << (shift - 1)) <= raw_off(channel, hyp, entry)[part] <= -1
+                                for entry, part in targets):
+            continue
+        sums = sums_with_off(channel, hyp, sigma2)
+        if all(sums_with_off(channel, hyp, sigma2, entry, part) != sums for entry, part in targets):
+            return hyp, channel
+    raise ValueError("no round-to-zero channel found")
+
+
+def build_round_zero(reports):
+    """One tone. Each part of every off-diagonal position rounds to zero from below in some
+    hypothesis, and each CQI sits on its threshold, so a part that is clamped to the positive
+    limit instead moves a CQI down."""
+    rng = random.Random(20261224)
+    sigma2 = 16
+    plan = [(4, [(entry, 0) for entry in range(6)], lambda hyp: real_parts_channel(rng))] * 2
+    for rank, big, small in ((4, 0, 3), (4, 3, 0), (4, 1, 3), (3, 2, None), (3, 1, None)):
+        entries = [entry for entry, (i, k) in enumerate(model.OFF_ORDER) if i < rank and big not in (i, k)]
+        plan.append((rank, [(entry, 1) for entry in entries],
+                     lambda hyp, big=big, small=small: imaginary_parts_channel(rng, hyp, big, small)))
+    hyps = []
+    channels = []
+    targets = []
+    for rank, parts, draw in plan:
+        hyp, channel = round_zero_channel(rng, rank, parts, draw, sigma2)
+        hyps.append(hyp)
+        channels.append(channel)
+        targets.append(parts)
+
+    sums = [sums_with_off(channel, hyp, sigma2) for channel, hyp in zip(channels, hyps)]
+    setup = model.PassSetup(num_tones=1, num_hyp=len(hyps), sb_size=1, sigma2=sigma2,
+                            thresholds=knife_thresholds(knife_edges(sums, hyps, "at")), hypotheses=hyps)
+    for channel, hyp, pair, parts in zip(channels, hyps, sums, targets):
+        cqis = [model.quantize(total, layers, setup.thresholds) for total, layers in zip(pair, (hyp.n1, hyp.n2))]
+        for entry, part in parts:
+            moved = sums_with_off(channel, hyp, sigma2, entry, part)
+            assert any(layers and model.quantize(total, layers, setup.thresholds) != cqi
+                       for total, layers, cqi in zip(moved, (hyp.n1, hyp.n2), cqis))
+    words = [model.pack_channel(channel) for channel in channels]
+    reports["round_zero"] = write_case("round_zero", setup, clean_beats(setup, words),
+                                       note="one tone, off-diagonal parts that round to zero from below")
 
 
 def build_high_tag(reports):
