@@ -48,9 +48,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
+# Hold is repaired here without giving up setup. With setup allowed to fail, the hold pass took
+# the setup pass's +10.1 ps to -12.9 ps (run pins4): its buffers at the rpt_ready port delayed
+# the report registers' setup paths as well. A hold endpoint left under the margin is repaired by
+# the eco stage on extracted parasitics.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 15
 
 global_route -start_incremental
 detailed_placement
