@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Hold ECO on the routed database, on extracted parasitics, by Vt swaps alone
+# Hold and setup ECO on the routed database, by Vt swaps alone
 # ----------------------------------------------------------------------------
 
 # The last hold misses are mended by moving cells of the failing paths from LVT or SLVT to RVT.
@@ -135,6 +135,69 @@ for {set round 1} {$round <= $rounds} {incr round} {
               $round $failing $hold_margin [dict size $candidates] $wns $hold]
 }
 puts "cells swapped to RVT by the ECO: $swapped"
+
+# ----------------------------------------------------------------------------
+# Setup misses
+# ----------------------------------------------------------------------------
+
+# A setup miss left on the extracted wires is mended the same way, the other direction: cells of
+# the failing paths move one flavour faster (RVT to LVT, LVT to SLVT) where their outputs keep
+# hold_guard of hold slack. A round that leaves hold worse than before, or setup no better, is
+# undone. The pin order of release 1.1 left setup at -0.3 ps at global route (run pins5).
+set setup_target 2.0
+set hold_guard  10.0
+set faster      {R L L SL}
+
+proc setup_candidates {target guard} {
+    global db faster
+    set candidates [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} continue
+        if {[regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} $master]} continue
+        set name [$inst getName]
+        if {[string match clkbuf* $name] || [string match delaybuf* $name] || [string match *__port_tap* $name]} continue
+        lassign [output_slacks $inst] setup hold
+        if {$setup eq "inf" || $setup >= $target || $hold < $guard} continue
+        set quicker [$db findMaster ${base}_ASAP7_75t_[dict get $faster $flavour]]
+        if {$quicker eq "NULL"} continue
+        dict set candidates $name [list $inst $quicker [$inst getMaster]]
+    }
+    return $candidates
+}
+
+set sped 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set wns_before  [sta::worst_slack -max]
+    set hold_before [sta::worst_slack -min]
+    if {$wns_before >= $setup_target} {
+        puts [format "setup round %d: worst setup %.1f ps, nothing to mend" $round $wns_before]
+        break
+    }
+    set candidates [setup_candidates $setup_target $hold_guard]
+    if {[dict size $candidates] == 0} {
+        puts [format "setup round %d: worst setup %.1f ps and no cell left to speed up" $round $wns_before]
+        break
+    }
+    dict for {name swap} $candidates {
+        [lindex $swap 0] swapMaster [lindex $swap 1]
+    }
+    refresh_parasitics
+    set wns  [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    if {$wns <= $wns_before || ($hold < $hold_before && $hold < $hold_margin)} {
+        dict for {name swap} $candidates {
+            [lindex $swap 0] swapMaster [lindex $swap 2]
+        }
+        refresh_parasitics
+        puts [format "setup round %d: %d swaps undone (setup %.1f ps, hold %.1f ps)" $round [dict size $candidates] $wns $hold]
+        break
+    }
+    incr sped [dict size $candidates]
+    puts [format "setup round %d: %d cells one flavour faster; setup %.1f ps, hold %.1f ps" \
+              $round [dict size $candidates] $wns $hold]
+}
+puts "cells made faster by the ECO: $sped"
 
 write_db $build/eco.odb
 
