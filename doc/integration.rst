@@ -463,9 +463,10 @@ unconstrained endpoint, because ``scan_en`` is constant in the mode.
 11. Estimates
 =============
 
-The Liberty models carry no derate, so the parent must derate the block's arcs itself. Each
-output's earliest clock-to-output is optimistic by up to 175 ps at SS (run views1), so hold across
-the boundary must be judged on the netlist and SPEF, with propagated clocks.
+The pin spans of section 2 are those of release 1.0. Spans chosen from the data flow (the
+channel bits level with the ring memories' write-data pins, the report bits beside the quantizer)
+missed setup at global route by 44.7 ps at best, in three attempts (runs pins1 to pins3), and
+are not taken. A neighbour that needs other spans must expect the block to be closed again.
 
 The SRAM macros have a typical-only Liberty view. Timing through them carries a derate of
 10%, early and late, in place of the 5% of the standard cells. Every timing figure of a path

@@ -58,3 +58,10 @@ release1,36db37d,make signoff + make handoff + signoff run --release + make hand
 ci6,7c8099e,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: rc=0 in 25.1 min (NUM_CORES 4); trial with bench beside synthesis 22.4 min
 eco3,signoff12 final database,listed hold buffers routed in place (flow/eco_edits.tcl),,,,,,,,gcd: 6 nets rerouted, 0 markers; cqi_engine: stopped by a 12 GB guard while the router loaded 946178 guides; no after figures
 views1,36db37d,hand-off views tried on signoff12 final views,,,,,,,,SDC same worst slacks at SS; Liberty within 2.0 ps without derates; LEF pass
+bench4,2b07a60,bench (mutants default seed) and local proofs,,,,,,,,12 of 12 runs; default mutants 28/30 and 18/20 (survivors 12 18 95 107 remain); seed 2 29/30 and 18/20; gate-idle check PASS and FAIL on a forced-open mapper gate; proofs: off_done_check PASS; off_done_miter PASS (k-induction; port step open); clamp_diagonal PASS; clamp_off_diagonal UNDECIDED 900 s; mapper_idle PASS (block-level quiet not proved)
+base10,2b07a60,global route (1.0 flow repeated in a worktree),9.7,0,15.0,0,,,,repeats route7 exactly (repair -26.0 ps; 4571 hold buffers); port registers 51.8 ps from the mean at SS by the global-route estimate
+pins1,889d936 (working copy),global route (pin spans from the data flow),-44.7,-83.7,11.9,0,,,,flush tapped 31 ps early; six hold buffers on the clock-gate enable paths; 5307 hold buffers
+pins2,889d936 (working copy),global route (pins1; taps aimed at the mean of all registers),-50.4,-1335.5,11.8,0,,,,port registers within 23.2 ps; rpt_ready and flush paths miss
+pins3,889d936 (working copy),global route (pins1; gate-enable registers left untapped),-95.0,-2951.6,11.8,0,,,,egress registers early; rpt_ready paths miss
+pins4,889d936,global route (fixed order at the 1.0 spans),-12.9,-262.4,15.0,0,,,,setup pass +10.1 ps; hold pass with setup violations allowed took it to -12.9 on rpt_ready paths
+pins5,dea9f9d,global route (pins4; hold pass keeps setup),-0.3,-0.3,15.0,0,,,,same 172 hold buffers; port registers 33.3 ps from the mean at SS (estimate)

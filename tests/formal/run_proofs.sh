@@ -1,0 +1,111 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# run_proofs.sh
+# Proofs behind the default-seed mutant survivors
+# ----------------------------------------------------------------------------
+
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${FORMAL_DIR:-$root/build/formal}
+limit=${FORMAL_SECONDS:-1800}
+jobs=${FORMAL_JOBS:-3}
+rm -rf "$work"
+mkdir -p "$work"
+python3 "$root/tests/formal/make_variants.py" "$work/variants"
+
+gram_rtl="ch_buffer.sv gram_former.sv gram_lane.sv gram_compress.sv gram_round.sv sram_256x128.sv"
+mapper_rtl="cqi_tables_pkg.sv mi_mapper.sv mi_store.sv sram_256x64.sv"
+lane_sums="w:u_gram.lanes[0].u_lane.sum_re w:u_gram.lanes[0].u_lane.sum_im w:u_gram.lanes[1].u_lane.sum_re w:u_gram.lanes[1].u_lane.sum_im"
+
+# Name, expected verdict (pass or fail), mode, depth, engine, top, own files, RTL files,
+# defines, extra script lines. Undriven nets (the ring macro data) become free inputs before
+# any optimization, because opt would otherwise treat them as convenient constants.
+proof() {
+  {
+    printf '[options]\nmode %s\n' "$3"
+    [ "$4" = "-" ] || printf 'depth %s\n' "$4"
+    printf '\n[engines]\n%s\n\n[script]\n' "$5"
+    printf 'read_slang %s %s %s --top %s\n' "$9" "$7" "$8" "$6"
+    printf 'prep -top %s\n%s\n' "$6" "${10}"
+    printf 'setundef -undriven -anyseq\nsetundef -anyseq\n\n[files]\n'
+    for file in $7; do
+      if [ -f "$work/variants/$file" ]; then
+        printf '%s\n' "$work/variants/$file"
+      else
+        printf '%s\n' "$root/tests/formal/$file"
+      fi
+    done
+    for file in $8; do
+      printf '%s\n' "$root/rtl/$file"
+    done
+  } > "$work/$1.sby"
+  printf '%s %s\n' "$1" "$2" >> "$work/expected"
+}
+
+# 12: an idle mapper and MI store hold their registers and outputs under a free clock edge
+proof mapper_idle pass prove 1 "smtbmc yices" mapper_idle \
+  "mapper_idle.sv macro_stubs.sv" "$mapper_rtl" "" ""
+proof mapper_idle_wrong fail bmc 3 "smtbmc yices" mapper_idle \
+  "mapper_idle.sv macro_stubs.sv" "$mapper_rtl" "-DWRONG_QUIET" ""
+
+# 18: the positive clamp of lane 1 imaginary rounder at off-diagonal positions within
+# the rank, on the full lanes
+proof clamp_off_diagonal pass prove - "abc pdr" gram_ring \
+  "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DOFF_DIAGONAL" \
+  "setundef -undriven -anyseq
+memory_map -formal
+techmap"
+
+# 95 and 107: stale entries from a diagonal-step off_done never reach a full bank
+proof off_done_check pass prove - "abc pdr" gram_ring \
+  "gram_ring.sv off_done_check.sv macro_stubs.sv" "$gram_rtl" "" ""
+proof off_done_check_wrong fail prove - "abc pdr" gram_ring \
+  "gram_ring.sv off_done_check.sv macro_stubs.sv" "$gram_rtl" "-DWRONG_UNQUALIFIED" ""
+
+# 95 and 107: the variant keeps every output, and the off-diagonal words while valid
+proof off_done_miter pass prove 3 "smtbmc yices" gram_miter \
+  "gram_miter.sv off_done_check.sv macro_stubs.sv gram_former_off_done.sv" "$gram_rtl" \
+  "-DOFF_DONE_CHECK_ASSUMED" ""
+proof off_done_miter_wrong fail bmc 16 "smtbmc yices" gram_miter \
+  "gram_miter.sv off_done_check.sv macro_stubs.sv gram_former_off_done.sv" "$gram_rtl" \
+  "-DOFF_DONE_CHECK_ASSUMED -DWRONG_ALL_BANKS" ""
+
+# 18: the same clamp at the diagonal of position 3 for rank 4, lane sums cut to free values
+proof clamp_diagonal pass prove - "abc pdr" gram_ring \
+  "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "" \
+  "cutpoint -noscopeinfo $lane_sums
+setundef -undriven -anyseq
+memory_map -formal
+techmap"
+proof clamp_diagonal_wrong fail bmc 30 "smtbmc yices" gram_ring \
+  "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DWRONG_RANK" \
+  "cutpoint -noscopeinfo $lane_sums"
+
+# Run the proofs, then read each verdict against the expected one
+cd "$work"
+cut -d' ' -f1 expected | xargs -P "$jobs" -I{} sh -c \
+  "timeout $limit sby -f {}.sby > {}.log 2>&1; echo \$? > {}.rc"
+
+failed=0
+while read -r name expected; do
+  rc=$(cat "$name.rc")
+  seconds=$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' "$name.log" | tail -1)
+  if [ "$rc" -eq 124 ]; then
+    verdict=UNDECIDED
+  elif grep -q "DONE (PASS" "$name.log"; then
+    verdict=PASS
+  elif grep -q "DONE (FAIL" "$name.log"; then
+    verdict=FAIL
+  elif grep -q "DONE (UNKNOWN" "$name.log"; then
+    verdict=UNDECIDED
+  else
+    verdict=ERROR
+  fi
+  case "$expected:$verdict" in
+    pass:PASS|fail:FAIL) echo "PROOF $verdict $name (${seconds:-$limit} s, as expected)" ;;
+    *) echo "PROOF $verdict $name (${seconds:-$limit} s, expected ${expected})"; failed=1 ;;
+  esac
+done < expected
+
+exit $failed
