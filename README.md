@@ -82,8 +82,9 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   their wires, 0 markers). On signoff12's final database both attempts were stopped by a 12 GB
   memory guard while the router loaded the database's 946,178 guides, before its first pass, so no
   after figures exist (runs/eco3.rst). The eco stage mends setup and hold by Vt swaps alone.
-- CI: 25.1 min on 7c8099e (ci6), over the 20 min aim. Synthesis (526 s) and global placement (540 s)
-  take most of it; keeping the synthesized netlist between CI runs would save about 9 min. Not done.
+- CI: 20.3 min on ee6aa41 (ci7, a clean clone with an empty HOME, NUM_CORES 4), just over the 20
+  min aim (25.1 min on 7c8099e, ci6). Synthesis and global placement take most of it; keeping the
+  synthesized netlist between CI runs would save about 9 min. Not done.
 - Synthesis: yosys-abc stops with status 134 while mapping the top module (ABC9), in every run of
   this session, and Yosys goes on. The netlist has the same 83,967 cells as before and passes
   sign-off's equiv and rtl checks. The cause was not investigated.
