@@ -69,8 +69,9 @@ North group    84     North  M5     115.596 to 123.948  From west to east: ``sca
 ``scan_out``                                            (in, then out, 0.192 um apart) centred on its
                                                         fifteenth of the die width. The pair of chain
                                                         7, whose centre falls in the north group,
-                                                        stands 2 um west of the group, outside the
-                                                        specification's 4 um (section 10)
+                                                        stands just east of the group, one free slot
+                                                        after ``scan_out[15]``, 2.667 and 2.859 um
+                                                        from the strip's centre (4 um allowed)
 ============== ====== ====== ====== =================== ================================================
 
 The streams keep the spans that the pin placer gave release 1.0, on which the block's closure

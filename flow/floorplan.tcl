@@ -249,17 +249,30 @@ set north_start [on_track 115.596]
 place_row north $north_names $north_start $north_pitch
 
 # Chains 0 to 14 are stitched in strips from west to east (flow/scan_stitch.tcl), each starting and
-# ending at the north edge, so each pair stands over the middle of its strip. The middle strip's
-# centre falls inside the register-port group, so its pair stands just west of the group.
+# ending at the north edge, so each pair stands over the middle of its strip, within the
+# specification's 4 um (section 7, Floorplan). The middle strip's centre falls inside the
+# register-port group, so its pair stands beside the group on the side nearer that centre, one
+# free slot from the group's end pin.
 set strip [expr {$die_width / ($scan_chains - 1)}]
+set scan_window 4.0
 set north_end [expr {$north_start + $north_span}]
 for {set index 0} {$index < $scan_chains - 1} {incr index} {
-    set centre [expr {($index + 0.5) * $strip}]
-    if {$centre > $north_start - 2.0 && $centre < $north_end + 2.0} {
-        set centre [expr {$north_start - 2.0}]
+    set strip_centre [expr {($index + 0.5) * $strip}]
+    set centre $strip_centre
+    if {$centre > $north_start - 3 * $north_pitch && $centre < $north_end + 3 * $north_pitch} {
+        set west [expr {$north_start - 3 * $north_pitch}]
+        set east [expr {$north_end + 3 * $north_pitch}]
+        set centre [expr {$strip_centre - $west < $east - $strip_centre ? $west : $east}]
     }
-    place_row north [list "scan_in\[$index\]" "scan_out\[$index\]"] \
-        [on_track [expr {$centre - $north_pitch}]] [expr {2 * $north_pitch}]
+    set first [on_track [expr {$centre - $north_pitch}]]
+    set last  [expr {$first + 2 * $north_pitch}]
+    foreach offset [list $first $last] {
+        if {abs($offset - $strip_centre) > $scan_window} {
+            error [format "scan pair %d at %.3f um, more than %.1f um from its strip centre %.3f um" \
+                       $index $offset $scan_window $strip_centre]
+        }
+    }
+    place_row north [list "scan_in\[$index\]" "scan_out\[$index\]"] $first [expr {2 * $north_pitch}]
 }
 
 # Every signal port must have been placed by the rules above
