@@ -68,3 +68,4 @@ pins5,dea9f9d,global route (pins4; hold pass keeps setup),-0.3,-0.3,15.0,0,,,,sa
 release2,7aa9b5f,make signoff + make handoff + make handoff-check + signoff run --release from a clean checkout beside the lock,25.1,0,5.6,0,0,101792,14174,SIGNOFF PASS 29 (lock 2 of 2; goals 2 of 2; record 20 of 20); own checks all PASS; port skew 25.3 ps; handoff status 0; handoff-check status 2 (LEF: scan_in[7] and scan_out[7] 8 um from their strip centre; Liberty all PASS); 123 min for make signoff
 views2,7aa9b5f,hand-off views of release2 tried as a chip takes them,,,,,,,,Liberty func and shift at SS and FF: 580 arcs each; 0 optimistic; pessimistic at most 39.7 ps; edited arc fails (4.9 ps); LEF 2 misses (chain 7 pair)
 ci7,ee6aa41,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: status 0 in 20.3 min (NUM_CORES 4); bench 16 of 16; mutants 2 of 2; check_floorplan pass; early run 4 passed
+abc1,3a13774,synthesis in a scratch folder (cause of ABC status 134),,,,,,,,ABC aborts in &verify after writing its mapping (box logic out of line); netlist is ABC complete result; abc9.verify 0 gives a byte-identical netlist; not applied
