@@ -69,3 +69,4 @@ release2,7aa9b5f,make signoff + make handoff + make handoff-check + signoff run 
 views2,7aa9b5f,hand-off views of release2 tried as a chip takes them,,,,,,,,Liberty func and shift at SS and FF: 580 arcs each; 0 optimistic; pessimistic at most 39.7 ps; edited arc fails (4.9 ps); LEF 2 misses (chain 7 pair)
 ci7,ee6aa41,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: status 0 in 20.3 min (NUM_CORES 4); bench 16 of 16; mutants 2 of 2; check_floorplan pass; early run 4 passed
 abc1,3a13774,synthesis in a scratch folder (cause of ABC status 134),,,,,,,,ABC aborts in &verify after writing its mapping (box logic out of line); netlist is ABC complete result; abc9.verify 0 gives a byte-identical netlist; not applied
+factor1,9c4c436,formal proofs (tests/formal/run_proofs.sh; runs/bench4.rst section 7),,,,,,,,factor_latency PASS 14 s; factor_miter PASS 371 s (k-induction 2); both wrong-property runs FAIL; clamp_off_diagonal UNDECIDED 1800 s (status 1)

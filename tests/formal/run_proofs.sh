@@ -82,6 +82,36 @@ proof clamp_diagonal_wrong fail bmc 30 "smtbmc yices" gram_ring \
   "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DWRONG_RANK" \
   "cutpoint -noscopeinfo $lane_sums"
 
+# 95 and 107: the arithmetic units of the factor loop give a result that depends only on
+# the operands of its issue cycle, from any power-up state
+factor_rtl="cqi_tables_pkg.sv factor_unit.sv factor_store.sv sram_256x128.sv pivot_reciprocal.sv pivot_update.sv square_normalize.sv column_scale.sv trailing_update.sv mult18.sv"
+reciprocal_products="w:u_first_reciprocal.estimate w:u_first_reciprocal.refined w:u_second_reciprocal.estimate w:u_second_reciprocal.refined"
+proof factor_latency pass bmc 10 "smtbmc yices" factor_latency \
+  "factor_latency.sv" "$factor_rtl" "" "cutpoint -noscopeinfo $reciprocal_products"
+proof factor_latency_wrong fail bmc 10 "smtbmc --keep-going yices" factor_latency \
+  "factor_latency.sv" "$factor_rtl" "-DWRONG_LATENCY" "cutpoint -noscopeinfo $reciprocal_products"
+
+# 95 and 107: off-diagonal words that differ while g_valid is low change no output of the
+# factor loop or store and no store word. The unit results are cut in both copies and tied
+# by the latency proof above. The register arrays of the loop are mapped to flip-flops,
+# because the trace of abc bmc3 cannot be converted with them left as memories. The first
+# TH admitted after reset leaves the loop in step 57, so the wrong run goes to 60.
+factor_cuts=""
+for copy in u_first u_second; do
+  for net in recip_mantissa recip_exponent square_mantissa square_shift update_result \
+      scaled_re scaled_im updated_re updated_im; do
+    factor_cuts="$factor_cuts w:$copy.$net"
+  done
+done
+proof factor_miter pass prove 2 "smtbmc yices" factor_miter \
+  "factor_miter.sv factor_macro.sv" "$factor_rtl" "" \
+  "cutpoint -noscopeinfo $factor_cuts
+memory_map"
+proof factor_miter_wrong fail bmc 60 "abc bmc3" factor_miter \
+  "factor_miter.sv factor_macro.sv" "$factor_rtl" "-DWRONG_UNCONSTRAINED" \
+  "cutpoint -noscopeinfo $factor_cuts
+memory_map"
+
 # Run the proofs, then read each verdict against the expected one
 cd "$work"
 cut -d' ' -f1 expected | xargs -P "$jobs" -I{} sh -c \
