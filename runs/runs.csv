@@ -70,3 +70,4 @@ views2,7aa9b5f,hand-off views of release2 tried as a chip takes them,,,,,,,,Libe
 ci7,ee6aa41,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: status 0 in 20.3 min (NUM_CORES 4); bench 16 of 16; mutants 2 of 2; check_floorplan pass; early run 4 passed
 abc1,3a13774,synthesis in a scratch folder (cause of ABC status 134),,,,,,,,ABC aborts in &verify after writing its mapping (box logic out of line); netlist is ABC complete result; abc9.verify 0 gives a byte-identical netlist; not applied
 factor1,9c4c436,formal proofs (tests/formal/run_proofs.sh; runs/bench4.rst section 7),,,,,,,,factor_latency PASS 14 s; factor_miter PASS 371 s (k-induction 2); both wrong-property runs FAIL; clamp_off_diagonal UNDECIDED 1800 s (status 1)
+quiet1,1a97979,formal proof over the whole block (runs/bench4.rst section 8),,,,,,,,quiet_gate (mapper gate closed implies quiet; survivor 12) UNDECIDED at 2640 s (abc pdr frame 64); wrong property FAIL step 5; 35 of 68 outputs proved separately

@@ -112,6 +112,30 @@ proof factor_miter_wrong fail bmc 60 "abc bmc3" factor_miter \
   "cutpoint -noscopeinfo $factor_cuts
 memory_map"
 
+all_rtl="cqi_tables_pkg.sv cdc_capture.sv cdc_reset_rx.sv cdc_toggle_rx.sv cdc_toggle_tx.sv ch_buffer.sv ch_ingress.sv clock_gate.sv column_scale.sv cqi_engine.sv cqi_quantizer.sv factor_store.sv factor_unit.sv gram_compress.sv gram_former.sv gram_lane.sv gram_round.sv mi_mapper.sv mi_store.sv mult18.sv pass_ctrl.sv pivot_reciprocal.sv pivot_update.sv reg_port.sv reset_sync.sv rpt_egress.sv sinr_unit.sv square_normalize.sv sram_256x128.sv sram_256x64.sv sync_2ff.sv trailing_update.sv"
+
+# Whole block with the register port as a black box cut to free outputs. Every flop's
+# clock net becomes its enable (tests/formal/quiet_clock.sv), so a unit behind a closed
+# gate holds. ABC gets all assertions ORed into one output, so that the helper
+# invariants strengthen each other.
+quiet_model="cutpoint -blackbox -noscopeinfo
+setundef -undriven -anyseq
+flatten
+opt_clean
+memory_map
+opt_clean
+dffunmap
+select -assert-none t:\$dff r:CLK_POLARITY=0 %i
+select -assert-none t:\$adff t:\$adffe t:\$aldff t:\$aldffe t:\$dffsr t:\$dffsre t:\$dlatch t:\$adlatch t:\$sr t:\$mem_v2
+techmap -D QUIET_CLOCK_MAP -map quiet_clock.sv
+techmap"
+
+# 12: the mapper and MI store are quiet in every cycle where their gate is closed
+proof quiet_gate pass prove - "abc orpos; pdr" quiet_engine \
+  "quiet_engine.sv quiet_clock.sv macro_stubs.sv" "$all_rtl" "--blackboxed-module reg_port" "$quiet_model"
+proof quiet_gate_wrong fail bmc 40 "abc bmc3" quiet_engine \
+  "quiet_engine.sv quiet_clock.sv macro_stubs.sv" "$all_rtl" "--blackboxed-module reg_port -DWRONG_QUIET" "$quiet_model"
+
 # Run the proofs, then read each verdict against the expected one
 cd "$work"
 cut -d' ' -f1 expected | xargs -P "$jobs" -I{} sh -c \
