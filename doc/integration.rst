@@ -12,7 +12,7 @@ supply routing use M1 to M7 over the whole outline. M8 and M9 are left empty for
 and for the chip's wiring over the block.
 
 Every figure in these notes names the run that measured it, and runs/runs.csv gives the
-commit of each run. Release 1.1 was signed off in run release2 (``make signoff`` from a clean
+commit of each run. Release 1.1 was signed off in run release3 (``make signoff`` from a clean
 clone, SIGNOFF PASS with every project check passing). Figures that name signoff12 are those of
 release 1.0 and were not measured again; the outline, the macros and the grid are the same in
 both.
@@ -117,8 +117,8 @@ crossings, adds to the block's, so the chip's share must leave the block's 3%.
 ====== ====== ================ =================================================== ==========
 Rail   Limit  Drop             Worst point                                         Run
 ====== ====== ================ =================================================== ==========
-VDD    3%     0.86% (6.04 mV)  Clock buffer at (171.288, 26.19) um                 release2
-VSS    3%     0.96% (6.72 mV)  Clock buffer at (171.288, 21.06) um                 release2
+VDD    3%     1.25% (8.77 mV)  Clock buffer at (71.847, 78.03) um                  release3
+VSS    3%     1.17% (8.22 mV)  Clock buffer at (71.847, 78.3) um                   release3
 ====== ====== ================ =================================================== ==========
 
 The power behind these figures counts the SRAM macros at their stated figures, so the drop is
@@ -160,17 +160,17 @@ derates, as the port budgets count it. Clock gates are not counted as sinks.
 ========== ====== ========== ======= ======= ======= ======= ==========
 Clock      Corner Sinks      Count   Min     Mean    Max     Run
 ========== ====== ========== ======= ======= ======= ======= ==========
-clk        SS     Registers  12,175  426.6   489.5   599.0   release2
-clk        SS     SRAMs      6       302.1   350.8   375.1   release2
-ctl_clk    SS     Registers  572     137.3   141.7   145.6   release2
-clk        FF     Registers  12,175  232.4   276.1   360.6   release2
-clk        FF     SRAMs      6       164.7   192.5   208.3   release2
-ctl_clk    FF     Registers  572     75.4    79.2    82.3    release2
+clk        SS     Registers  12,175  439.2   490.6   575.7   release3
+clk        SS     SRAMs      6       312.2   340.7   360.6   release3
+ctl_clk    SS     Registers  572     145.0   149.7   154.8   release3
+clk        FF     Registers  12,175  239.7   279.1   345.9   release3
+clk        FF     SRAMs      6       166.9   186.3   196.4   release3
+ctl_clk    FF     Registers  572     79.5    83.2    87.1    release3
 ========== ====== ========== ======= ======= ======= ======= ==========
 
-scripts/clock_insertion.tcl read these figures from release2's final database and sign-off
+scripts/clock_insertion.tcl read these figures from release3's final database and sign-off
 parasitics, one corner a session, under the ``func`` constraints. Its register means equal
-those of sign-off's clocks check, which also gives 352.6 ps for ``clk`` and 101.9 ps for
+those of sign-off's clocks check, which also gives 355.0 ps for ``clk`` and 107.0 ps for
 ``ctl_clk`` at TT. The SRAM branches are clocked early on purpose, to give the SRAM inputs hold
 margin (Mayenne-CQI design review, finding 5).
 
@@ -184,10 +184,10 @@ the mean, over SS, TT and FF.
 =================================== ========== ============================================ ==========
 Figure                              Limit      Measured                                     Run
 =================================== ========== ============================================ ==========
-Clock slew at register pins, TT     60 ps      44.1 ps, 0 of 12,747 pins over               release2
-Port registers of ``clk``           44.45 ps   25.3 ps at SS (``flush``), 24.8 ps at TT,    release2
-                                               23.7 ps at FF, 0 of 369 over
-Port registers of ``ctl_clk``       200 ps     4.1 ps at SS, 0 of 521 over                  release2
+Clock slew at register pins, TT     60 ps      37.0 ps, 0 of 12,747 pins over               release3
+Port registers of ``clk``           44.45 ps   23.8 ps at SS (``flush``), 21.2 ps at TT,    release3
+                                               22.7 ps at FF, 0 of 369 over
+Port registers of ``ctl_clk``       200 ps     5.0 ps at SS, 0 of 521 over                  release3
 =================================== ========== ============================================ ==========
 
 5. Resets
@@ -254,7 +254,7 @@ built. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
 In ``func`` mode both are held at 0. Chains 0 to 14 run on ``clk`` and cover strips of the
 die from west to east, and chain 15 runs on ``ctl_clk``.
 
-The chains are given below, as the scan stage of release2 listed them. Their lengths equal
+The chains are given below, as the scan stage of release3 listed them. Their lengths equal
 signoff12's.
 
 ======= ========== ======== ================ ================
@@ -285,7 +285,7 @@ less one. The SDFH flip-flop has only an inverted output, so every stage inverts
 of odd length returns its pattern inverted. Each ``scan_in`` enters through a buffer.
 
 The project's shift check simulates the final netlist through all 16 chains at 100 MHz with
-both clocks running together. In release2 it passed with no bit missed. Only shift is
+both clocks running together. In release3 it passed with no bit missed. Only shift is
 constrained. Capture with ``scan_en`` at 0 is timed by the ``func`` constraints, and no test
 patterns are delivered.
 
@@ -299,13 +299,13 @@ window follows it (47,613.3 to 59,349.0 ns), with every unit clock gate closed.
 ================================ =========== ===================================== ==========
 Figure                           Value       Source                                Run
 ================================ =========== ===================================== ==========
-Busy, whole block                67.13 mW    Sign-off power check                  release2
-Busy, SRAM macros                35.79 mW    Sign-off power check (estimate)       release2
-Busy, clock network              9.96 mW     Sign-off power check                  release2
-Busy, leakage                    0.89 mW     Sign-off power check                  release2
-Busy, standard cells             27.82 mW    Idle-ratio check                      release2
-Idle, standard cells             1.16 mW     Idle-ratio check                      release2
-Idle, SRAM macros                0.77 mW     Idle-ratio check, by their Liberty    release2
+Busy, whole block                67.22 mW    Sign-off power check                  release3
+Busy, SRAM macros                35.79 mW    Sign-off power check (estimate)       release3
+Busy, clock network              9.90 mW     Sign-off power check                  release3
+Busy, leakage                    0.89 mW     Sign-off power check                  release3
+Busy, standard cells             27.93 mW    Idle-ratio check                      release3
+Idle, standard cells             1.19 mW     Idle-ratio check                      release3
+Idle, SRAM macros                0.77 mW     Idle-ratio check, by their Liberty    release3
                                              (estimate)
 ================================ =========== ===================================== ==========
 
@@ -314,7 +314,7 @@ each 256x128 and 1.8 mW for the 256x64, so its figure is an estimate, and the ch
 budget from it. The idle-ratio check is the project's own (scripts/idle_ratio.py). It reads
 the same windows from its own simulation of the final netlist with extracted parasitics.
 Its busy standard-cell figure is 3.5 mW below what sign-off's check leaves for the standard
-cells (31.34 mW), so the two figures are not interchangeable.
+cells (31.43 mW), so the two figures are not interchangeable.
 
 Between passes the unit clock gates are closed, and only the root of the ``clk`` tree, the
 register port and the wake-up register of the ingress toggle. The block accepts a channel
@@ -329,13 +329,13 @@ project's own checks on the final views, scripts/vt_mix.py and scripts/idle_rati
 =============================== ================ =================================== ==========
 Figure                          Limit            Measured                            Run
 =============================== ================ =================================== ==========
-RVT cells                       At least 35%     41.40% (42,142 of 101,792)          release2
-SLVT cells                      At most 25%      0.77% (782)                         release2
-Idle over busy power, standard  At most 14%      4.16% (1.16 over 27.82 mW)          release2
+RVT cells                       At least 35%     42.10% (43,270 of 102,790)          release3
+SLVT cells                      At most 25%      0.86% (879)                         release3
+Idle over busy power, standard  At most 14%      4.25% (1.19 over 27.93 mW)          release3
 cells, TT
 =============================== ================ =================================== ==========
 
-The remaining 57.83% of the cells (58,868) are LVT. Fill, decap and tap cells and the macros
+The remaining 57.05% of the cells (58,641) are LVT. Fill, decap and tap cells and the macros
 are not counted.
 
 10. Views
@@ -367,12 +367,11 @@ cqi_engine_shift.sdc           with the port budgets as numbers and     scripts/
                                                                         views1 (release 1.0) only
 ============================== ======================================== ====================================
 
-In release2 the LEF check found the die, the supply pins and every signal pin's edge and layer as
-specified, and missed on two pins: ``scan_in[7]`` and ``scan_out[7]`` stand 7.989 and 7.797 um
-from the centre of chain 7's strip, where the Mayenne-CQI specification (section 7, Floorplan)
-allows 4 um. The rule of flow/floorplan.tcl puts that pair 2 um west of the north group, whose
-span covers the strip's centre. Placed just east of the group it would stand within 2.9 um. The
-pair is timed and signed off where it stands, and the pin table gives its place.
+In release3 the LEF check passed with no miss. It found the die, the supply pins and every
+signal pin's edge and layer as specified, and the scan pins of chains 0 to 14 within 4 um of the
+centre of their strips, as the Mayenne-CQI specification (section 7, Floorplan) requires. The
+pair of chain 7 stands at 124.140 and 124.332 um, 2.667 and 2.859 um from its strip's centre at
+121.473 um.
 
 10.1 Liberty models
 -------------------
@@ -421,7 +420,7 @@ output load (1, 2.5, 5, 10, 20 and 40 fF) or the transition at the input (5, 10,
 pins carry the last value of each axis as ``max_capacitance`` and ``max_transition``, and the chip
 must keep within them. Setup and hold are given separately for a rising and a falling input.
 
-The models were tried in release2 as a chip would load them (``make handoff-check``): a wrapper
+The models were tried in release3 as a chip would load them (``make handoff-check``): a wrapper
 with the early file read with ``-min`` and the late file with ``-max``, the block's own drivers,
 loads and derates on its ports and a derate of 1.0 on the model cell, against the block's own
 STA on its netlist and the sign-off parasitics of the corner. An arc fails when it is optimistic
@@ -431,18 +430,19 @@ or hold requirement smaller than the block's. The results are given below.
 ============ ========== ========= ====================== ====================== ==========
 Mode         Corner     Arcs      Optimistic at most     Pessimistic at most    Run
 ============ ========== ========= ====================== ====================== ==========
-``func``     SS         580       0.0 ps                 39.7 ps                release2
-``func``     FF         580       0.0 ps                 15.2 ps                release2
-``shift``    SS         580       0.0 ps                 39.7 ps                release2
-``shift``    FF         580       0.0 ps                 15.2 ps                release2
+``func``     SS         580       0.0 ps                 39.5 ps                release3
+``func``     FF         580       0.0 ps                 16.8 ps                release3
+``shift``    SS         580       0.0 ps                 39.5 ps                release3
+``shift``    FF         580       0.0 ps                 16.8 ps                release3
 ============ ========== ========= ====================== ====================== ==========
 
-The largest pessimism is on setup and on the earliest clock-to-output of ``clk`` ports. The early
-file gives each input pin its pin capacitance alone and the late file pins and wire, so that
-neither file is optimistic for a driver stronger or weaker than ``BUFx2_ASAP7_75t_R``. With one
-edited arc (``ch_tready``, clock-to-output rise in the late SS file, 20 ps less at 80 and 160 ps
-of clock transition and 5 fF), the check failed with ``optimistic by 4.9 ps (model 816.3, block
-821.2)``.
+The largest pessimism is on the hold requirement of ``reg_*`` inputs (``reg_addr[4]`` at SS,
+``reg_wdata[31]`` at FF). At SS the setup of ``ch_tdata`` inputs and the earliest clock-to-output
+of ``ch_tready`` follow within 2 ps. The early file gives each input pin its pin capacitance alone
+and the late file pins and wire, so that neither file is optimistic for a driver stronger or
+weaker than ``BUFx2_ASAP7_75t_R``. With one edited arc (``ch_tready``, clock-to-output rise in the
+late SS file, 20 ps less at 80 and 160 ps of clock transition and 5 fF), the check failed in run
+views2 with ``optimistic by 4.9 ps (model 816.3, block 821.2)``.
 
 10.2 Derates in the models
 --------------------------
@@ -486,11 +486,11 @@ combinational arc. flow/timing_model.tcl stops with an error if such a path appe
 an input to registers of the other clock are bounded inside the block by set_max_delay and have
 no arc. The models hold no power, noise or current-source data.
 
-In the ``shift`` mode the clock gates are held open by ``scan_en`` through their SE inputs.
-With SE held at 1, OpenSTA keeps only the falling-edge arc of each ICGx1 gate (the gate's
-conditional arc, whose condition is then always true, disables the unconditional one), so every
-register behind a gate, the report outputs among them, would have no clock. In the block's own
-STA on the committed shift constraints, ``report_checks -to rpt_valid`` answers ``No paths
+In the ``shift`` mode the clock gates are held open by ``scan_en`` through their SE inputs. With
+SE held at 1, OpenSTA keeps only the falling-edge arc of each ICGx1 gate (the gate's conditional
+arc, whose condition is then always true, disables the unconditional one), so every register
+behind a gate, the report outputs among them, would have no clock. In the block's own STA on the
+committed shift constraints (run views2), ``report_checks -to rpt_valid`` answers ``No paths
 found.``, and only 697 of 12,753 register clock pins see their active edge. The sign-off command
 times these registers itself. The handed-off shift constraints declare the gates' SE pins
 don't-care (set_logic_dc), which keeps the unconditional arc, so the gated registers and the
