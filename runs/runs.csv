@@ -72,3 +72,4 @@ abc1,3a13774,synthesis in a scratch folder (cause of ABC status 134),,,,,,,,ABC 
 factor1,9c4c436,formal proofs (tests/formal/run_proofs.sh; runs/bench4.rst section 7),,,,,,,,factor_latency PASS 14 s; factor_miter PASS 371 s (k-induction 2); both wrong-property runs FAIL; clamp_off_diagonal UNDECIDED 1800 s (status 1)
 quiet1,1a97979,formal proof over the whole block (runs/bench4.rst section 8),,,,,,,,quiet_gate (mapper gate closed implies quiet; survivor 12) UNDECIDED at 2640 s (abc pdr frame 64); wrong property FAIL step 5; 35 of 68 outputs proved separately
 release3,3a13774,make signoff + make handoff + make handoff-check + signoff run --release from a clean checkout beside the lock,23.9,0,5.4,0,0,102790,14246,SIGNOFF PASS 29 (lock 2 of 2; goals 2 of 2; record 20 of 20); own checks all PASS; port skew 23.8 ps; IR 1.25/1.17%; handoff status 0; handoff-check status 0 (Liberty 580 arcs x 4 none optimistic; LEF 0 misses); --release SIGNOFF PASS; 146 min for make signoff
+ci8,c91e765,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: status 0 in 24.7 min (NUM_CORES 4; an 8-thread ECO run shared the machine); bench 16 of 16; mutants 2 of 2; check_floorplan pass (296 pins); early run 4 passed

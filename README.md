@@ -76,8 +76,9 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   memory guard while the router loaded the database's 946,178 guides, before its first pass, so no
   after figures exist (runs/eco3.rst). The eco stage mends setup and hold by Vt swaps alone.
 - CI: 20.3 min on ee6aa41 (ci7, a clean clone with an empty HOME, NUM_CORES 4), just over the 20
-  min aim (25.1 min on 7c8099e, ci6). Synthesis and global placement take most of it; keeping the
-  synthesized netlist between CI runs would save about 9 min. Not done.
+  min aim, and 24.7 min on c91e765 (ci8), which shared the machine with an 8-thread run.
+  Synthesis and global placement take most of it; keeping the synthesized netlist between CI runs
+  would save about 9 min. Not done.
 - Synthesis: yosys-abc stops with status 134 on the top module, in its own `&verify` after the
   mapping was written, on the box logic that Yosys hands it (runs/abc1.rst). The netlist is ABC's
   complete result, and setting `abc9.verify` to 0 gives a byte-identical netlist; the flow keeps
