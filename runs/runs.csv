@@ -73,3 +73,8 @@ factor1,9c4c436,formal proofs (tests/formal/run_proofs.sh; runs/bench4.rst secti
 quiet1,1a97979,formal proof over the whole block (runs/bench4.rst section 8),,,,,,,,quiet_gate (mapper gate closed implies quiet; survivor 12) UNDECIDED at 2640 s (abc pdr frame 64); wrong property FAIL step 5; 35 of 68 outputs proved separately
 release3,3a13774,make signoff + make handoff + make handoff-check + signoff run --release from a clean checkout beside the lock,23.9,0,5.4,0,0,102790,14246,SIGNOFF PASS 29 (lock 2 of 2; goals 2 of 2; record 20 of 20); own checks all PASS; port skew 23.8 ps; IR 1.25/1.17%; handoff status 0; handoff-check status 0 (Liberty 580 arcs x 4 none optimistic; LEF 0 misses); --release SIGNOFF PASS; 146 min for make signoff
 ci8,c91e765,CI from a clean clone (global placement),,,,,,,,bash .ci/run with an empty HOME: status 0 in 24.7 min (NUM_CORES 4; an 8-thread ECO run shared the machine); bench 16 of 16; mutants 2 of 2; check_floorplan pass (296 pins); early run 4 passed
+eco4,85bcf18,eco-edits (5 listed hold buffers) on release3's final database,,,,,,,,stopped by a 30 GB memory guard at 31.5 GB in the router's first pass
+eco5,85bcf18,eco-edits on release3's final database (40 GB guard),,,,,969,,,first pass 969 markers (17 min); second 966; DRT-1231 retry; stopped as not converging
+eco6,85bcf18,eco-edits copy keeping every net's guides,,,,,,,,400 markers at 30% of the first pass as eco5; stopped
+eco7,85bcf18,eco-edits copy stopping after two router passes,23.9,0,5.4,,966,,,listed endpoints' hold +11 to +19 ps; 102136 of 102469 untouched nets kept wires; 966 M1/M2 spacing markers (885 clock net to rail) over the whole die; status 1
+eco8,85bcf18,one detailed-router pass on release3 final database without edits (fill removed),,,,,966,,,the same 966 markers as eco7 (matched by type nets and box): the edits add none; 15 min at 30 GB
