@@ -91,7 +91,13 @@ apart). The edits therefore added no marker. The router finds these markers in t
 database, on which sign-off's drc, lvs and routing checks passed, and the stage's final check
 (no marker left) cannot pass on it whatever the edits. The stage needs to compare its markers
 with those of its input, which costs one more router pass (15 min, 30 GB). This was not done in
-this session. Why the router sees markers in a database that it routed clean was not settled.
+this session.
+
+Eco9 ran the same pass on release3's route stage database (route.odb, before the eco and vt
+swaps), whose detailed route had ended with no marker (its route_drc.rpt holds none). It found
+the same 966 markers, the same set as eco8's. The markers therefore appear when the router reads
+back its own routed wires with the fill placed and removed again, and not through the Vt swaps.
+Why they appear was not settled.
 
 4. Not checked
 ==============
