@@ -75,8 +75,8 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   their wires, 0 markers; runs/eco3.rst). On release3's final database five listed buffers raised
   their endpoints' hold by 11 to 19 ps and 102,136 of 102,469 untouched nets kept their wires, but
   the stage's check of markers failed on 966 Metal Spacing markers between clock nets and the
-  rails. A router pass on the unchanged signed-off database finds the same 966, so the edits add
-  none, and the stage must compare with its input's markers before it can pass (not done; each
+  rails. A router pass on the unchanged signed-off database, and on the route stage's own
+  database that it had routed clean, finds the same 966, so the edits add none, and the stage must compare with its input's markers before it can pass (not done; each
   pass takes 15 min at 33 GB; runs/eco4.rst). Why the router sees markers that sign-off's checks
   pass was not settled. The eco stage mends setup and hold by Vt swaps alone.
 - CI: 20.3 min on ee6aa41 (ci7, a clean clone with an empty HOME, NUM_CORES 4), just over the 20
