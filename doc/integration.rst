@@ -14,19 +14,20 @@ and for the chip's wiring over the block.
 Every figure in these notes names the run that measured it, and runs/runs.csv gives the
 commit of each run. Release 1.1 was signed off in run release3 (``make signoff`` from a clean
 clone, SIGNOFF PASS with every project check passing). Figures that name signoff12 are those of
-release 1.0 and were not measured again; the outline, the macros and the grid are the same in
-both.
+release 1.0 and were not measured again. The outline, macros and supply straps of sections 1
+and 3 were read from release3's final database by scripts/outline_report.tcl, and equal
+signoff12's.
 
 The outline is given below.
 
 ===================== ========================================= ==========
 Item                  Value                                     Run
 ===================== ========================================= ==========
-Die                   242.946 x 153.630 um, origin at (0, 0)    signoff12
-Die area              37,323.8 um2                              signoff12
-Core                  238.626 x 149.310 um from (2.160, 2.160)  signoff12
-Core area             35,629.2 um2                              signoff12
-Macros                Six, on the south edge of the core
+Die                   242.946 x 153.630 um, origin at (0, 0)    release3
+Die area              37,323.8 um2                              release3
+Core                  238.626 x 149.310 um from (2.160, 2.160)  release3
+Core area             35,629.2 um2                              release3
+Macros                Six, on the south edge of the core        release3
 Routing layers        M1 to M7
 Free for the chip     M8 and M9
 ===================== ========================================= ==========
@@ -94,8 +95,8 @@ are listed below.
 ====== ====== ======= ============================ ================== ==========
 Net    Layer  Straps  Centre x (um)                Width x length     Run
 ====== ====== ======= ============================ ================== ==========
-VDD    M7     24      5.248 + 10 k, k = 0 to 23    0.544 x 149.328 um signoff12
-VSS    M7     24      4.160 + 10 k, k = 0 to 23    0.544 x 149.328 um signoff12
+VDD    M7     24      5.248 + 10 k, k = 0 to 23    0.544 x 149.328 um release3
+VSS    M7     24      4.160 + 10 k, k = 0 to 23    0.544 x 149.328 um release3
 ====== ====== ======= ============================ ================== ==========
 
 The straps run from y = 2.151 to 151.479 um. The chip grid must join every strap from M8.
@@ -104,7 +105,7 @@ The IR analysis assumes that the chip's M8 straps cross the block's straps every
 feeds each rail only at those crossings. Each strap has seven feed points, at
 y = 12.151 + 20 k um (k = 0 to 6), so each rail has 168. flow/pdn.tcl writes the points from
 the straps of the grid database, and they are the power sources of the sign-off configuration
-(signoff/cqi_engine.sources.toml). The grid stage of signoff12 wrote the same points as that
+(signoff/cqi_engine.sources.toml). The grid stage of release3 wrote the same points as that
 file. Sign-off's ir check puts the busy-window power of section 8 on the grid, fixes each rail
 at its 168 points alone, and reports the worst static drop against the TT supply of 0.7 V. The
 20 um pitch is an assumption, so the chip grid must give feed points at least as dense.

@@ -88,8 +88,6 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   complete result, and setting `abc9.verify` to 0 gives a byte-identical netlist; the flow keeps
   the stock setting. ABC's 17,240 "arrival times of the box are not up to date" messages in the
   `&if -g` steps were not followed up.
-- The outline and supply tables of the integration notes (sections 1 and 3) keep signoff12's
-  figures; the outline, macros and grid of release3 are built by the same unchanged stages.
 - `test_mode` is read by no cell; it is listed under [[allow]] with its reason.
 
 ## Release 1.1
