@@ -344,6 +344,73 @@ puts "nets that keep their guides: $guided"
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The router tapers the pin vias of a net under a non-default rule to the LEF rules, but reads a
+# routed wire back without that taper and then holds those vias to the rule's double spacing from
+# rails and pins (966 markers on release3's final database, none of them seen by the route stage).
+# Untouched nets with a rule are therefore held to the LEF rules in this pass, as sign-off holds
+# them, and get their rule back afterwards, with their own wire where the router kept its shapes.
+# Note that new wires then keep only the LEF spacing from these nets.
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return none }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_JUNCTION - \
+            $odb::dbWireDecoder_SHORT - \
+            $odb::dbWireDecoder_VWIRE     { lappend items [[$decoder getLayer] getName] } \
+            $odb::dbWireDecoder_POINT     { lappend items [$decoder getPoint] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend items [$decoder getPoint_ext] } \
+            $odb::dbWireDecoder_VIA       { lappend items [[$decoder getVia] getName] } \
+            $odb::dbWireDecoder_TECH_VIA  { lappend items [[$decoder getTechVia] getName] } \
+            $odb::dbWireDecoder_RECT      { lappend items rect [$decoder getPoint] }
+    }
+    $decoder -delete
+
+    # The decoder gives no patch offsets in Tcl, so they are read from the raw entries (RECT, then
+    # three operands)
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) == 14} {
+            lappend items [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]
+        }
+    }
+    return [format "%d/%08x" [llength $items] [zlib crc32 [join $items ,]]]
+}
+
+set held_rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+    set copy NULL
+    if {[$net getWire] ne "NULL"} {
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+    }
+    dict set held_rules [$net getName] [list $rule $copy [wire_shapes $net]]
+    $net setNonDefaultRule NULL
+}
+puts "untouched nets routed under the LEF rules instead of their own: [dict size $held_rules]"
+
+proc restore_rule {name keep_wire} {
+    global block held_rules
+    lassign [dict get $held_rules $name] rule copy shapes
+    set net [$block findNet $name]
+    $net setNonDefaultRule $rule
+    dict unset held_rules $name
+    if {$copy eq "NULL"} { return 0 }
+    if {$keep_wire && [wire_shapes $net] eq $shapes} {
+        destroy_wire $net
+        $copy attach $net
+        return 1
+    }
+    odb::dbWire_destroy $copy
+    return 0
+}
+
 # Nets that keep their wires are routed already, so the router's first passes route only the nets
 # without wires. A pass can still stop with DRT-1231 on a pin of an untouched net that the new cells
 # crowd. The wires of the nets named are then destroyed as well, and the router runs again.
@@ -370,10 +437,19 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
         }
         set net [$iterm getNet]
         puts "DRT-1231 on $pin_name: net [$net getName] rerouted as well"
+        if {[dict exists $held_rules [$net getName]]} {
+            restore_rule [$net getName] 0
+        }
         dict set rerouted [$net getName] 1
         destroy_wire $net
     }
 }
+
+set restored 0
+foreach name [dict keys $held_rules] {
+    incr restored [restore_rule $name 1]
+}
+puts "nets with their rule and own wire restored: $restored"
 
 set markers 0
 if {[file exists $output_dir/route_drc.rpt]} {
