@@ -79,3 +79,4 @@ eco6,85bcf18,eco-edits copy keeping every net's guides,,,,,,,,400 markers at 30%
 eco7,85bcf18,eco-edits copy stopping after two router passes,23.9,0,5.4,,966,,,listed endpoints' hold +11 to +19 ps; 102136 of 102469 untouched nets kept wires; 966 M1/M2 spacing markers (885 clock net to rail) over the whole die; status 1
 eco8,85bcf18,one detailed-router pass on release3 final database without edits (fill removed),,,,,966,,,the same 966 markers as eco7 (matched by type nets and box): the edits add none; 15 min at 30 GB
 eco9,85bcf18,one detailed-router pass on release3 route.odb without edits (fill removed),,,,,966,,,the same 966 markers as eco8 on a database whose detailed route ended with 0: the markers appear on reading back routed wires; not from the Vt swaps
+eco10,3c30fa6,eco-edits on release3's final database with rule nets held to LEF spacing,23.9,0,5.4,,0,,,0 markers after 2 passes (3 then 0); 102469 of 102469 untouched nets kept wires; 333 rules and wires restored; 31 min at 31.8 GB; not taken to sign-off

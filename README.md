@@ -71,14 +71,14 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   wire, so a chip's clock and input paths read up to 39.5 ps pessimistic (release3). The models
   hold no power data.
 - Buffer ECO on the routed database: flow/eco_edits.tcl applies a list of buffer and resize edits
-  and reroutes only the changed nets (gcd test: 6 nets rerouted, 433 of 437 untouched nets kept
-  their wires, 0 markers; runs/eco3.rst). On release3's final database five listed buffers raised
-  their endpoints' hold by 11 to 19 ps and 102,136 of 102,469 untouched nets kept their wires, but
-  the stage's check of markers failed on 966 Metal Spacing markers between clock nets and the
-  rails. A router pass on the unchanged signed-off database, and on the route stage's own
-  database that it had routed clean, finds the same 966, so the edits add none, and the stage must compare with its input's markers before it can pass (not done; each
-  pass takes 15 min at 33 GB; runs/eco4.rst). Why the router sees markers that sign-off's checks
-  pass was not settled. The eco stage mends setup and hold by Vt swaps alone.
+  and reroutes only the changed nets. On release3's final database five listed buffers raised
+  their endpoints' hold by 11 to 19 ps, the router ended with 0 markers and all 102,469
+  untouched nets kept their wires (eco10, 31 min at 31.8 GB; runs/eco10.rst). The 966 markers
+  of eco4 to eco9 came from the router reading routed wires back without the taper of their
+  pin vias; the stage now holds untouched nets with a non-default rule to the LEF rules for the
+  pass. The stage's database has not been taken to sign-off, since no ECO sign-off
+  configuration with a [frozen] table exists. The eco stage of `make signoff` mends setup and
+  hold by Vt swaps alone.
 - CI: 20.3 min on ee6aa41 (ci7, a clean clone with an empty HOME, NUM_CORES 4), just over the 20
   min aim, and 24.7 min on c91e765 (ci8), which shared the machine with an 8-thread run.
   Synthesis and global placement take most of it; keeping the synthesized netlist between CI runs
