@@ -80,3 +80,4 @@ eco7,85bcf18,eco-edits copy stopping after two router passes,23.9,0,5.4,,966,,,l
 eco8,85bcf18,one detailed-router pass on release3 final database without edits (fill removed),,,,,966,,,the same 966 markers as eco7 (matched by type nets and box): the edits add none; 15 min at 30 GB
 eco9,85bcf18,one detailed-router pass on release3 route.odb without edits (fill removed),,,,,966,,,the same 966 markers as eco8 on a database whose detailed route ended with 0: the markers appear on reading back routed wires; not from the Vt swaps
 eco10,3c30fa6,eco-edits on release3's final database with rule nets held to LEF spacing,23.9,0,5.4,,0,,,0 markers after 2 passes (3 then 0); 102469 of 102469 untouched nets kept wires; 333 rules and wires restored; 31 min at 31.8 GB; not taken to sign-off
+ci9,41f46f5,CI from a clean clone (global placement),,,,,,,,.ci/run with an empty HOME and PATH /usr/local/bin:/usr/bin:/bin: python3-pytest installed from apt; status 0 in 18.9 min (NUM_CORES 4; formal runs shared the machine); bench 16 of 16; mutants 2 of 2; check_floorplan pass; early run 4 passed

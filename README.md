@@ -79,10 +79,9 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   pass. The stage's database has not been taken to sign-off, since no ECO sign-off
   configuration with a [frozen] table exists. The eco stage of `make signoff` mends setup and
   hold by Vt swaps alone.
-- CI: 20.3 min on ee6aa41 (ci7, a clean clone with an empty HOME, NUM_CORES 4), just over the 20
-  min aim, and 24.7 min on c91e765 (ci8), which shared the machine with an 8-thread run.
-  Synthesis and global placement take most of it; keeping the synthesized netlist between CI runs
-  would save about 9 min. Not done.
+- CI: 18.9 min on 41f46f5 (ci9, a clean clone with an empty HOME and a plain PATH, NUM_CORES 4,
+  with formal runs on the machine), under the 20 min aim; ci8 took 24.7 min beside an 8-thread
+  run. Synthesis and global placement take most of it.
 - Synthesis: yosys-abc stops with status 134 on the top module, in its own `&verify` after the
   mapping was written, on the box logic that Yosys hands it (runs/abc1.rst). The netlist is ABC's
   complete result, and setting `abc9.verify` to 0 gives a byte-identical netlist; the flow keeps
