@@ -14,6 +14,12 @@ module factor_miter (
     input  logic [107:0] second_off_im,
     input  logic [4:0]   g_shift,
     input  logic [10:0]  g_tag,
+`ifdef GRAM_FACTOR
+    input  logic         second_valid,
+    input  logic [71:0]  second_diag,
+    input  logic [4:0]   second_shift,
+    input  logic [10:0]  second_tag,
+`endif
     input  logic         s_ready
 );
 
@@ -33,11 +39,24 @@ module factor_miter (
     // Off-diagonal words
     // ------------------------------------------------------------------------
 
-    // The Gram former drives the same words in both copies only while g_valid is high
+    // The Gram former drives the same words in both copies only while g_valid is high. The
+    // composed model gives the second copy its own Gram former instead, and asserts this there.
+`ifndef GRAM_FACTOR
+    logic        second_valid;
+    logic [71:0] second_diag;
+    logic [4:0]  second_shift;
+    logic [10:0] second_tag;
+
+    assign second_valid = g_valid;
+    assign second_diag  = g_diag;
+    assign second_shift = g_shift;
+    assign second_tag   = g_tag;
+
 `ifndef WRONG_UNCONSTRAINED
     always_comb
         if (g_valid)
             assume (first_off_re == second_off_re && first_off_im == second_off_im);
+`endif
 `endif
 
     // ------------------------------------------------------------------------
@@ -100,13 +119,13 @@ module factor_miter (
     factor_unit u_second (
         .clk         (clk),
         .rst         (rst),
-        .g_valid     (g_valid),
+        .g_valid     (second_valid),
         .g_ready     (g_ready[1]),
-        .g_diag      (g_diag),
+        .g_diag      (second_diag),
         .g_off_re    (second_off_re),
         .g_off_im    (second_off_im),
-        .g_shift     (g_shift),
-        .g_tag       (g_tag),
+        .g_shift     (second_shift),
+        .g_tag       (second_tag),
         .credit_ok   (credit_ok[1]),
         .credit_take (credit_take[1]),
         .f_valid     (f_valid[1]),

@@ -17,6 +17,9 @@ module gram_miter (
     input  logic         void_write,
     input  logic [23:0]  cfg_sigma2,
     input  logic [191:0] cfg_hyp,
+`ifdef GRAM_FACTOR
+    input  logic         variant_ready,
+`endif
     input  logic         g_ready
 );
 
@@ -107,7 +110,11 @@ module gram_miter (
         .rd_data       (rd_data),
         .rd_tag        (rd_tag),
         .g_valid       (g_valid[1]),
+`ifdef GRAM_FACTOR
+        .g_ready       (variant_ready),
+`else
         .g_ready       (g_ready),
+`endif
         .g_diag        (g_diag[1]),
         .g_off_re      (g_off_re[1]),
         .g_off_im      (g_off_im[1]),

@@ -40,7 +40,7 @@ proof() {
       printf '%s\n' "$root/rtl/$file"
     done
   } > "$work/$1.sby"
-  printf '%s %s\n' "$1" "$2" >> "$work/expected"
+  printf '%s %s %s\n' "$1" "$2" "${task_limit:-$limit}" >> "$work/expected"
 }
 
 # 12: an idle mapper and MI store hold their registers and outputs under a free clock edge
@@ -81,6 +81,32 @@ techmap"
 proof clamp_diagonal_wrong fail bmc 30 "smtbmc yices" gram_ring \
   "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DWRONG_RANK" \
   "cutpoint -noscopeinfo $lane_sums"
+
+# 18: the positive clamp of lane 1 imaginary rounder at off-diagonal positions within the
+# rank, lane sums cut to free values and bounded by their diagonals
+proof clamp_off_bound pass prove - "abc pdr" gram_ring \
+  "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DOFF_DIAGONAL -DLANE_BOUND" \
+  "cutpoint -noscopeinfo $lane_sums
+setundef -undriven -anyseq
+memory_map -formal
+techmap"
+proof clamp_off_bound_wrong fail bmc 30 "smtbmc yices" gram_ring \
+  "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DOFF_DIAGONAL -DLANE_BOUND -DWRONG_BOUND" \
+  "cutpoint -noscopeinfo $lane_sums"
+proof clamp_off_rank_wrong fail bmc 30 "smtbmc yices" gram_ring \
+  "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DOFF_DIAGONAL -DLANE_BOUND -DWRONG_RANK" \
+  "cutpoint -noscopeinfo $lane_sums"
+proof clamp_off_pairing_wrong fail bmc 40 "smtbmc yices" gram_ring \
+  "gram_ring.sv clamp_check.sv macro_stubs.sv" "$gram_rtl" "-DOFF_DIAGONAL -DLANE_BOUND -DWRONG_LOAD_DELAY" \
+  "cutpoint -noscopeinfo $lane_sums"
+
+# 18: the lane sums of a target, compressor outputs cut to free values of the same row sum
+lane_rtl="gram_lane.sv gram_compress.sv"
+lane_cuts="w:part_re_next w:part_im_next w:acc_re_next w:acc_im_next"
+proof clamp_lane pass prove 8 "smtbmc yices" gram_lane \
+  "clamp_lane.sv" "$lane_rtl" "" "cutpoint -noscopeinfo $lane_cuts"
+proof clamp_lane_wrong fail bmc 10 "smtbmc yices" gram_lane \
+  "clamp_lane.sv" "$lane_rtl" "-DWRONG_WINDOW" "cutpoint -noscopeinfo $lane_cuts"
 
 # 95 and 107: the arithmetic units of the factor loop give a result that depends only on
 # the operands of its issue cycle, from any power-up state
@@ -136,13 +162,90 @@ proof quiet_gate pass prove - "abc orpos; pdr" quiet_engine \
 proof quiet_gate_wrong fail bmc 40 "abc bmc3" quiet_engine \
   "quiet_engine.sv quiet_clock.sv macro_stubs.sv" "$all_rtl" "--blackboxed-module reg_port -DWRONG_QUIET" "$quiet_model"
 
-# Run the proofs, then read each verdict against the expected one
+# 95 and 107: the ring, both Gram formers and both factor loops and stores joined as in the
+# engine, every output toward the rest of the block equal in every cycle. Its k-induction
+# took 1649 to 1854 s, so it has an hour of its own. All five macros
+# take the factor macro model. The three ring macros then read free data and lose its
+# address check, as in the Gram proofs. The wrong run keeps only its own assertions, which
+# fail when the stale words first reach the factor loop.
+gram_factor_rtl="cqi_tables_pkg.sv ch_buffer.sv gram_former.sv gram_lane.sv gram_compress.sv gram_round.sv sram_256x128.sv factor_unit.sv factor_store.sv pivot_reciprocal.sv pivot_update.sv square_normalize.sv column_scale.sv trailing_update.sv mult18.sv"
+gram_factor_files="gram_factor_miter.sv gram_miter.sv off_done_check.sv factor_miter.sv factor_macro.sv gram_former_off_done.sv"
+gram_factor_cuts=""
+for copy in u_first u_second; do
+  for net in recip_mantissa recip_exponent square_mantissa square_shift update_result \
+      scaled_re scaled_im updated_re updated_im; do
+    gram_factor_cuts="$gram_factor_cuts w:u_factor_pair.$copy.$net"
+  done
+done
+ring_checks="w:u_gram_pair.u_ch_buffer.macro_ce %co6 t:\$check %i a:src=*factor_macro.sv:* %i"
+gram_factor_model="select -assert-count 3 $ring_checks
+chformal -remove $ring_checks
+cutpoint -noscopeinfo w:u_gram_pair.u_ch_buffer.u_ch*.u_macro.rd_out
+cutpoint -noscopeinfo $gram_factor_cuts
+memory_map
+select -set gram_side t:\$check a:src=*gram_miter.sv:* a:src=*gram_former.sv:* %u a:src=*gram_former_off_done.sv:* %u a:src=*off_done_check.sv:* %u %i
+select -set own t:\$check a:src=*gram_factor_miter.sv:* %i
+select -set factor_side t:\$check @gram_side %d @own %d
+select -assert-count 164 @factor_side"
+task_limit=3600
+proof gram_factor_miter pass prove 3 "smtbmc yices" gram_factor_miter \
+  "$gram_factor_files" "$gram_factor_rtl" "-DOFF_DONE_CHECK_ASSUMED -DGRAM_FACTOR" \
+  "$gram_factor_model
+select -assert-count 25 @gram_side
+select -assert-count 0 @own"
+task_limit=
+proof gram_factor_miter_wrong fail bmc 30 "smtbmc yices" gram_factor_miter \
+  "$gram_factor_files" "$gram_factor_rtl" "-DOFF_DONE_CHECK_ASSUMED -DGRAM_FACTOR -DWRONG_LOOP_INPUT" \
+  "$gram_factor_model
+select -assert-count 25 @gram_side
+select -assert-count 12 @own
+chformal -assert -remove @gram_side @factor_side"
+
+# 95 and 107, the same model split in two for a shorter run. The Gram side drops every
+# factor-side constraint and assumes g_ready equal up to the previous cycle only. The factor
+# side assumes every Gram-side assertion up to the current cycle. By induction over the
+# cycles the two together give every assertion of gram_factor_miter.
+proof gram_factor_gram pass prove 3 "smtbmc yices" gram_factor_miter \
+  "$gram_factor_files" "$gram_factor_rtl" "-DOFF_DONE_CHECK_ASSUMED -DGRAM_FACTOR -DGRAM_SIDE" \
+  "$gram_factor_model
+select -assert-count 25 @gram_side
+select -assert-count 1 @own
+chformal -remove @factor_side"
+proof gram_factor_gram_wrong fail bmc 16 "smtbmc yices" gram_factor_miter \
+  "$gram_factor_files" "$gram_factor_rtl" "-DOFF_DONE_CHECK_ASSUMED -DGRAM_FACTOR -DGRAM_SIDE -DWRONG_ALL_BANKS" \
+  "$gram_factor_model
+select -assert-count 13 @gram_side
+select -assert-count 1 @own
+chformal -remove @factor_side"
+proof gram_factor_loop pass prove 2 "smtbmc yices" gram_factor_miter \
+  "$gram_factor_files" "$gram_factor_rtl" "-DOFF_DONE_CHECK_ASSUMED -DGRAM_FACTOR" \
+  "$gram_factor_model
+select -assert-count 25 @gram_side
+select -assert-count 0 @own
+chformal -assert -assert2assume @gram_side"
+proof gram_factor_loop_wrong fail bmc 30 "smtbmc yices" gram_factor_miter \
+  "$gram_factor_files" "$gram_factor_rtl" "-DOFF_DONE_CHECK_ASSUMED -DGRAM_FACTOR -DWRONG_LOOP_INPUT" \
+  "$gram_factor_model
+select -assert-count 25 @gram_side
+select -assert-count 12 @own
+chformal -assert -assert2assume @gram_side
+chformal -assert -remove @factor_side"
+
+# Run the proofs, then read each verdict against the expected one. PROOF_ONLY names a subset.
 cd "$work"
-cut -d' ' -f1 expected | xargs -P "$jobs" -I{} sh -c \
-  "timeout $limit sby -f {}.sby > {}.log 2>&1; echo \$? > {}.rc"
+if [ -n "${PROOF_ONLY:-}" ]; then
+  for name in $PROOF_ONLY; do
+    case $name in clamp_scripts|ports) continue ;; esac
+    grep -q "^$name " expected || { echo "run_proofs: no task $name" >&2; exit 2; }
+    grep "^$name " expected
+  done > expected.only
+  mv expected.only expected
+fi
+cut -d' ' -f1,3 expected | xargs -P "$jobs" -L1 sh -c \
+  'timeout "$1" sby -f "$0.sby" > "$0.log" 2>&1; echo $? > "$0.rc"'
 
 failed=0
-while read -r name expected; do
+while read -r name expected task_seconds; do
   rc=$(cat "$name.rc")
   seconds=$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' "$name.log" | tail -1)
   if [ "$rc" -eq 124 ]; then
@@ -157,9 +260,30 @@ while read -r name expected; do
     verdict=ERROR
   fi
   case "$expected:$verdict" in
-    pass:PASS|fail:FAIL) echo "PROOF $verdict $name (${seconds:-$limit} s, as expected)" ;;
-    *) echo "PROOF $verdict $name (${seconds:-$limit} s, expected ${expected})"; failed=1 ;;
+    pass:PASS|fail:FAIL) echo "PROOF $verdict $name (${seconds:-$task_seconds} s, as expected)" ;;
+    *) echo "PROOF $verdict $name (${seconds:-$task_seconds} s, expected ${expected})"; failed=1 ;;
   esac
 done < expected
+
+# Steps outside sby, run with every task or when PROOF_ONLY names them
+selected() {
+  [ -z "${PROOF_ONLY:-}" ] || case " $PROOF_ONLY " in *" $1 "*) true ;; *) false ;; esac
+}
+
+# 18: bound lemmas, compressor row sums and the exhaustive row block check
+if selected clamp_scripts; then
+  for script in clamp_bound.sh clamp_compress.sh clamp_rows.sh; do
+    FORMAL_DIR="$work" "$root/tests/formal/$script" || failed=1
+  done
+fi
+
+# The cut behind the 95 and 107 proofs: every net from the ring, Gram former, factor unit
+# and store to the rest of the block is compared by gram_factor_miter
+selected ports && if python3 "$root/tests/formal/gram_factor_ports.py" --work "$work/ports" > ports.log 2>&1; then
+  echo "PORTS PASS gram_factor"
+else
+  echo "PORTS FAIL gram_factor (ports.log)"
+  failed=1
+fi
 
 exit $failed
