@@ -219,6 +219,11 @@ reset-check:
 gate-idle:
 	sh tests/gate_idle/run_gate_idle.sh
 
+# Proofs behind the default-seed mutant survivors, each task with a deliberately wrong twin
+.PHONY: proofs
+proofs:
+	FORMAL_JOBS=$(NUM_CORES) sh tests/formal/run_proofs.sh
+
 ci: model-test reset-check bench gplace early check-floorplan
 
 # ----------------------------------------------------------------------------

@@ -83,6 +83,12 @@ module quiet_engine (
     assign running = state == 3'd3 || state == 3'd4;
     assign settled = running && !u_dut.pass_start;
 
+    // A flush clears the units at the edge that ends the cycle in which the pass has
+    // already returned to IDLE
+    logic active;
+
+    assign active = running || u_dut.flush;
+
     // TH written to the ring (data or void) since the capture of the pass. A write in
     // a reset or flush cycle is lost, because the ring clears at the same edge.
     logic        entry;
@@ -326,22 +332,98 @@ module quiet_engine (
         for (int e = 0; e < 3; e++)
             sinr_occupied[e] = 2'((3'(e) + 3'd3 - {1'b0, u_dut.u_sinr.read_entry}) % 3'd3) < u_dut.u_sinr.used;
 
+    // Quantizer items from the operand stage (0) to the result stage (9). An item is
+    // ordered by hypothesis, then wideband before subbands, then subband.
+    logic [9:0] item_valid;
+    logic [9:0] item_key [10];
+    logic [9:0] item_last;
+    logic [9:0] item_wideband;
+    logic [9:0] issue_key;
+    logic [3:0] final_hyp;
+
+    function automatic logic [9:0] item_order(input logic [3:0] hyp, input logic wideband, input logic [4:0] sb);
+        return {hyp, !wideband, sb};
+    endfunction
+
+    assign final_hyp = u_dut.num_hyp - 4'd1;
+    assign issue_key = item_order(u_dut.u_quant.iss_hyp, u_dut.u_quant.next_wb, u_dut.u_quant.iss_sb);
+
+    always_comb begin
+        item_valid[0]    = u_dut.u_quant.opd_valid;
+        item_key[0]      = item_order(u_dut.u_quant.opd_item.hyp, u_dut.u_quant.opd_item.wideband, u_dut.u_quant.opd_item.sb);
+        item_last[0]     = u_dut.u_quant.opd_item.last;
+        item_wideband[0] = u_dut.u_quant.opd_item.wideband;
+        for (int s = 0; s < 4; s++) begin
+            item_valid[1+2*s]    = u_dut.u_quant.cmp_valid[s];
+            item_key[1+2*s]      = item_order(u_dut.u_quant.cmp_item[s].hyp, u_dut.u_quant.cmp_item[s].wideband,
+                                              u_dut.u_quant.cmp_item[s].sb);
+            item_last[1+2*s]     = u_dut.u_quant.cmp_item[s].last;
+            item_wideband[1+2*s] = u_dut.u_quant.cmp_item[s].wideband;
+            item_valid[2+2*s]    = u_dut.u_quant.prd_valid[s];
+            item_key[2+2*s]      = item_order(u_dut.u_quant.prd_item[s].hyp, u_dut.u_quant.prd_item[s].wideband,
+                                              u_dut.u_quant.prd_item[s].sb);
+            item_last[2+2*s]     = u_dut.u_quant.prd_item[s].last;
+            item_wideband[2+2*s] = u_dut.u_quant.prd_item[s].wideband;
+        end
+        item_valid[9]    = u_dut.u_quant.res_valid;
+        item_key[9]      = item_order(u_dut.u_quant.res_item.hyp, u_dut.u_quant.res_item.wideband, u_dut.u_quant.res_item.sb);
+        item_last[9]     = u_dut.u_quant.res_item.last;
+        item_wideband[9] = u_dut.u_quant.res_item.wideband;
+    end
+
+    // Items in issue order, each well formed, and hypotheses that hold a slot
+    logic       item_ordered;
+    logic       item_formed;
+    logic [4:0] slots_held;
+
+    always_comb begin
+        item_ordered = 1'b1;
+        item_formed  = 1'b1;
+        slots_held   = 5'(u_dut.u_quant.rec_full[0]) + 5'(u_dut.u_quant.rec_full[1]) + 5'(u_dut.u_quant.issuing);
+        for (int k = 0; k < 10; k++) begin
+            if (item_valid[k]) begin
+                if (item_key[k] >= issue_key || item_key[k][9:6] > final_hyp)
+                    item_ordered = 1'b0;
+                if (!item_wideband[k] && item_key[k][4:0] >= u_dut.u_quant.num_sb)
+                    item_formed = 1'b0;
+                if (item_wideband[k] && item_key[k][4:0] != 5'd0)
+                    item_formed = 1'b0;
+                if (item_last[k] != (!item_wideband[k] && item_key[k][4:0] == u_dut.u_quant.num_sb - 5'd1))
+                    item_formed = 1'b0;
+                if (item_last[k])
+                    slots_held = slots_held + 5'd1;
+                for (int j = 0; j < k; j++)
+                    if (item_valid[j] && item_key[j] <= item_key[k])
+                        item_ordered = 1'b0;
+                for (int r = 0; r < 2; r++)
+                    if (u_dut.u_quant.rec_full[r] && u_dut.u_quant.records[r].hyp >= item_key[k][9:6])
+                        item_ordered = 1'b0;
+            end
+        end
+    end
+
     // Report words marked last, from the quantizer output to the port
     logic       last_in_fifo;
+    logic       last_early;
     logic [2:0] fifo_slot;
 
     always_comb begin
         last_in_fifo = 1'b0;
+        last_early   = 1'b0;
         for (int i = 0; i < 8; i++) begin
             fifo_slot = u_dut.u_egress.read_ptr + 3'(i);
             if (4'(i) < u_dut.u_egress.count && u_dut.u_egress.fifo_word[fifo_slot][32])
                 last_in_fifo = 1'b1;
+            if (4'(i) + 4'd1 < u_dut.u_egress.count && u_dut.u_egress.fifo_word[fifo_slot][32])
+                last_early = 1'b1;
         end
     end
 
     logic quant_drained;
+    logic quant_empty;
 
-    assign quant_drained = !u_dut.u_quant.drain_pend && !u_dut.u_quant.issuing && !u_dut.u_quant.waiting
+    assign quant_drained = !u_dut.u_quant.drain_pend && quant_empty;
+    assign quant_empty   = !u_dut.u_quant.issuing && !u_dut.u_quant.waiting
                            && u_dut.u_quant.alloc == 2'd0 && !u_dut.u_quant.header_pend
                            && !u_dut.u_quant.opd_valid && !u_dut.u_quant.res_valid
                            && !u_dut.u_quant.cmp_valid[0] && !u_dut.u_quant.cmp_valid[1]
@@ -416,184 +498,285 @@ module quiet_engine (
                    && !u_dut.u_mapper.mi_valid && !u_dut.u_mapper.th_retired
                    && !u_dut.u_mapper.last_retired && !u_dut.u_mistore.read_touched;
 
+    // ------------------------------------------------------------------------
+    // Helper groups
+    // ------------------------------------------------------------------------
+
+    // A task proves the helpers of one group (QUIET_GROUP) and assumes that every
+    // helper held in the cycle before. Group 0 proves all helpers in one task. The
+    // register is free at power-up, so the assumption says nothing about the first
+    // cycle, and a helper that fails first fails in its own task.
+`ifndef QUIET_GROUP
+`define QUIET_GROUP 0
+`endif
+
+`define QUIET_HELPER(GROUP, NAME, EXPR) \
+    helpers_held &= (EXPR); \
+    if (`QUIET_GROUP == 0 || `QUIET_GROUP == GROUP) \
+        NAME : assert (EXPR);
+
+    logic helpers_held;
+    logic helpers_before;
+
+    always_ff @(posedge clk)
+        helpers_before <= helpers_held;
+
+    always_comb
+        if (`QUIET_GROUP != 0)
+            assume (helpers_before);
+
     always_comb begin
+        helpers_held = 1'b1;
         if (reset_done) begin
 `ifdef WRONG_QUIET
             // Deliberately wrong: the flush is left out of the gate enable
-            quiet_no_flush : assert (u_dut.pass_busy || u_dut.rst || quiet);
+            `QUIET_HELPER(1, quiet_no_flush, u_dut.pass_busy || u_dut.rst || quiet)
 `else
-            quiet_gate_closed : assert (u_dut.u_cg_mapper.open || quiet);
+            `QUIET_HELPER(1, quiet_gate_closed, u_dut.u_cg_mapper.open || quiet)
 `endif
 
             // Pass control
-            busy_state  : assert (u_dut.pass_busy == !idle);
-            run_state   : assert (u_dut.pass_run == (state == 3'd3));
-            start_state : assert (!u_dut.pass_start || state == 3'd3);
-            flush_state : assert (!u_dut.flush || idle);
-            state_range : assert (state <= 3'd4);
-            setup_range : assert (!running || (u_dut.num_hyp != 4'd0 && u_dut.num_hyp <= 4'd12
-                                               && u_dut.num_tones != 9'd0
-                                               && u_dut.u_pass.num_th == 13'(u_dut.num_tones) * 13'(u_dut.num_hyp)));
+            `QUIET_HELPER(1, busy_state, u_dut.pass_busy == !idle)
+            `QUIET_HELPER(1, run_state, u_dut.pass_run == (state == 3'd3))
+            `QUIET_HELPER(1, start_state, !u_dut.pass_start || state == 3'd3)
+            `QUIET_HELPER(1, flush_state, !u_dut.flush || idle)
+            `QUIET_HELPER(1, state_range, state <= 3'd4)
+            `QUIET_HELPER(1, setup_range, !running || (u_dut.num_hyp != 4'd0 && u_dut.num_hyp <= 4'd12
+                                                       && u_dut.num_tones != 9'd0
+                                                       && u_dut.u_pass.num_th == 13'(u_dut.num_tones) * 13'(u_dut.num_hyp)))
 
             // Ingress writes one ring entry per TH index and stops at the last
-            entry_window  : assert (!entry || settled);
-            entry_setup   : assert (!setup || (entered == 14'd0 && u_dut.u_pass.retired_count == 13'd0
-                                                   && !u_dut.u_pass.quant_started && !u_dut.quant_start));
-            entry_index   : assert (!settled || entered == ingress_index);
-            entry_next    : assert (!settled || ingress_next == ingress_index + 14'd1);
-            entry_hyp     : assert (!settled || (u_dut.u_ingress.cur_hyp < u_dut.num_hyp
-                                                     && u_dut.u_ingress.next_hyp < u_dut.num_hyp));
-            entry_done    : assert (!settled || u_dut.u_ingress.done == (entered == 14'(u_dut.u_pass.num_th)));
-            entry_limit   : assert (!running || entered <= 14'(u_dut.u_pass.num_th));
-            entry_finish  : assert (!u_dut.u_ingress.done
-                                    || (!u_dut.u_ingress.s1_valid && u_dut.u_ingress.skid_count == 2'd0
-                                        && !u_dut.u_ingress.ready && !u_dut.u_ingress.frame_ok));
-            entry_parked  : assert (u_dut.unit_clear || settled || u_dut.u_ingress.done
-                                    || (!u_dut.u_ingress.s1_valid && u_dut.u_ingress.skid_count == 2'd0
-                                        && !u_dut.u_ingress.ready && !u_dut.u_ingress.frame_ok));
-            entry_drain   : assert (state != 3'd4 || u_dut.u_ingress.done);
-            entry_final   : assert (!(settled && u_dut.u_ingress.frame_ok)
-                                    || u_dut.u_ingress.final_seen == u_dut.u_ingress.cur_is_last);
-            entry_first   : assert (!(settled && u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_pos == 2'd0
-                                      && u_dut.u_ingress.s1_tag_ok && !u_dut.u_ingress.s1_last
-                                      && tag_index == 14'(u_dut.u_pass.num_th) - 14'd1)
-                                    || u_dut.u_ingress.final_seen);
-            entry_stop    : assert (!(settled && u_dut.u_ingress.final_seen)
-                                    || ((!(u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_pos == 2'd2
-                                           && u_dut.u_ingress.s1_last)
-                                         && !(u_dut.u_ingress.skid_count != 2'd0 && u_dut.u_ingress.head_last
-                                              && u_dut.u_ingress.frame_pos == 2'd2)
-                                         && !(u_dut.u_ingress.skid_count == 2'd2 && u_dut.u_ingress.tail_last
-                                              && !u_dut.u_ingress.head_last && u_dut.u_ingress.frame_pos == 2'd1))
-                                        || u_dut.u_ingress.stop));
-            entry_frame   : assert (!u_dut.u_ingress.frame_ok
-                                    || (u_dut.u_ingress.s1_valid ? (u_dut.u_ingress.s1_pos == 2'd1 || u_dut.u_ingress.s1_pos == 2'd2)
-                                                                 : (u_dut.u_ingress.frame_pos == 2'd1
-                                                                    || u_dut.u_ingress.frame_pos == 2'd2)));
-            entry_room    : assert (!u_dut.u_ingress.frame_ok || !u_dut.u_ch_buffer.ring_full);
-            entry_skid    : assert (u_dut.u_ingress.skid_count <= 2'd2);
-            entry_tag     : assert (!(settled && u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_pos == 2'd0
-                                      && u_dut.u_ingress.s1_tag_ok)
-                                    || (u_dut.u_ingress.s1_tone < u_dut.num_tones
-                                        && u_dut.u_ingress.s1_hyp < u_dut.num_hyp
-                                        && tag_index >= ingress_index
-                                        && u_dut.u_ingress.s1_gap == (tag_index != ingress_index)));
-            entry_copies  : assert (!settled || (u_dut.u_ingress.tones_m1 == u_dut.num_tones - 9'd1
-                                                 && u_dut.u_ingress.hyp_m1 == u_dut.num_hyp - 4'd1));
+            `QUIET_HELPER(2, entry_window, !entry || settled)
+            `QUIET_HELPER(2, entry_setup, !setup || (entered == 14'd0 && u_dut.u_pass.retired_count == 13'd0
+                                                         && !u_dut.u_pass.quant_started && !u_dut.quant_start))
+            `QUIET_HELPER(2, entry_index, !settled || entered == ingress_index)
+            `QUIET_HELPER(3, entry_next, !settled || u_dut.u_ingress.done || ingress_next == ingress_index + 14'd1)
+            `QUIET_HELPER(2, entry_hyp, !settled || (u_dut.u_ingress.cur_hyp < u_dut.num_hyp
+                                                         && u_dut.u_ingress.next_hyp < u_dut.num_hyp))
+            `QUIET_HELPER(2, entry_done, !settled || u_dut.u_ingress.done == (entered == 14'(u_dut.u_pass.num_th)))
+            `QUIET_HELPER(2, entry_limit, !running || entered <= 14'(u_dut.u_pass.num_th))
+            `QUIET_HELPER(2, entry_finish, !u_dut.u_ingress.done
+                                           || (!u_dut.u_ingress.s1_valid && u_dut.u_ingress.skid_count == 2'd0
+                                               && !u_dut.u_ingress.ready && !u_dut.u_ingress.frame_ok))
+            `QUIET_HELPER(2, entry_parked, u_dut.unit_clear || settled || u_dut.u_ingress.done
+                                           || (!u_dut.u_ingress.s1_valid && u_dut.u_ingress.skid_count == 2'd0
+                                               && !u_dut.u_ingress.ready && !u_dut.u_ingress.frame_ok))
+            `QUIET_HELPER(2, entry_drain, state != 3'd4 || u_dut.u_ingress.done)
+            `QUIET_HELPER(2, entry_final, !(settled && u_dut.u_ingress.frame_ok)
+                                          || u_dut.u_ingress.final_seen == u_dut.u_ingress.cur_is_last)
+            `QUIET_HELPER(2, entry_first, !(settled && u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_pos == 2'd0
+                                            && u_dut.u_ingress.s1_tag_ok && !u_dut.u_ingress.s1_last
+                                            && tag_index == 14'(u_dut.u_pass.num_th) - 14'd1)
+                                          || u_dut.u_ingress.final_seen)
+            `QUIET_HELPER(2, entry_stop, !(settled && u_dut.u_ingress.final_seen)
+                                         || ((!(u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_pos == 2'd2
+                                                && u_dut.u_ingress.s1_last)
+                                              && !(u_dut.u_ingress.skid_count != 2'd0 && u_dut.u_ingress.head_last
+                                                   && u_dut.u_ingress.frame_pos == 2'd2)
+                                              && !(u_dut.u_ingress.skid_count == 2'd2 && u_dut.u_ingress.tail_last
+                                                   && !u_dut.u_ingress.head_last && u_dut.u_ingress.frame_pos == 2'd1))
+                                             || u_dut.u_ingress.stop))
+            `QUIET_HELPER(2, entry_s1_final, !(settled && u_dut.u_ingress.s1_valid)
+                                             || u_dut.u_ingress.s1_final == (u_dut.u_ingress.s1_tone == u_dut.u_ingress.tones_m1
+                                                                             && u_dut.u_ingress.s1_hyp == u_dut.u_ingress.hyp_m1))
+            `QUIET_HELPER(2, entry_stopped, !u_dut.u_ingress.stop || u_dut.u_ingress.final_seen || u_dut.u_ingress.done)
+            `QUIET_HELPER(2, entry_ready, !(u_dut.u_ingress.ready && (u_dut.u_ingress.skid_count == 2'd2 || u_dut.u_ingress.stop)))
+            `QUIET_HELPER(2, entry_newest, !(settled && u_dut.u_ingress.final_seen && u_dut.u_ingress.stop)
+                                           || (u_dut.u_ingress.skid_count == 2'd2 ? u_dut.u_ingress.tail_last
+                                               : u_dut.u_ingress.skid_count == 2'd1 ? u_dut.u_ingress.head_last
+                                               : u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_last)
+                                           && !(u_dut.u_ingress.skid_count == 2'd2 && u_dut.u_ingress.head_last
+                                                && u_dut.u_ingress.frame_pos != 2'd1)
+                                           && !(u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_last
+                                                && u_dut.u_ingress.skid_count != 2'd0
+                                                && !(u_dut.u_ingress.s1_pos == 2'd1 && u_dut.u_ingress.skid_count == 2'd1
+                                                     && u_dut.u_ingress.frame_pos == 2'd0)))
+            `QUIET_HELPER(2, entry_frame, !u_dut.u_ingress.frame_ok
+                                          || (u_dut.u_ingress.s1_valid ? (u_dut.u_ingress.s1_pos == 2'd1 || u_dut.u_ingress.s1_pos == 2'd2)
+                                                                       : (u_dut.u_ingress.frame_pos == 2'd1
+                                                                          || u_dut.u_ingress.frame_pos == 2'd2)))
+            `QUIET_HELPER(2, entry_position, !u_dut.u_ingress.s1_valid
+                                             || u_dut.u_ingress.frame_pos == (u_dut.u_ingress.s1_last ? 2'd0
+                                                                              : u_dut.u_ingress.s1_pos == 2'd3 ? 2'd3
+                                                                              : u_dut.u_ingress.s1_pos + 2'd1))
+            `QUIET_HELPER(2, entry_seen, u_dut.u_ingress.final_seen
+                                         == ((u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_pos == 2'd0
+                                              && u_dut.u_ingress.s1_final && u_dut.u_ingress.s1_tag_ok
+                                              && !u_dut.u_ingress.s1_last)
+                                             || (u_dut.u_ingress.frame_ok && u_dut.u_ingress.frame_final)))
+            `QUIET_HELPER(2, entry_frame_final, !(settled && u_dut.u_ingress.frame_ok)
+                                                || u_dut.u_ingress.frame_final == u_dut.u_ingress.cur_is_last)
+            `QUIET_HELPER(2, entry_room, !u_dut.u_ingress.frame_ok || !u_dut.u_ch_buffer.ring_full)
+            `QUIET_HELPER(2, entry_skid, u_dut.u_ingress.skid_count <= 2'd2)
+            `QUIET_HELPER(3, entry_tag, !(settled && u_dut.u_ingress.s1_valid && u_dut.u_ingress.s1_pos == 2'd0
+                                          && u_dut.u_ingress.s1_tag_ok)
+                                        || (u_dut.u_ingress.s1_tone < u_dut.num_tones
+                                            && u_dut.u_ingress.s1_hyp < u_dut.num_hyp
+                                            && tag_index >= ingress_index
+                                            && u_dut.u_ingress.s1_gap == (tag_index != ingress_index)))
+            `QUIET_HELPER(2, entry_copies, !settled || (u_dut.u_ingress.tones_m1 == u_dut.num_tones - 9'd1
+                                                        && u_dut.u_ingress.hyp_m1 == u_dut.num_hyp - 4'd1))
 
             // Every TH entered is in exactly one unit or counted as retired
-            flow_balance  : assert (idle || entered == in_flight + 14'(u_dut.u_pass.retired_count));
-            credit_range  : assert (u_dut.u_fstore.credits <= 4'd8);
-            sinr_shared_used : assert (!sinr_shared || (u_dut.u_sinr.used != 2'd0 && u_dut.u_fstore.s_valid));
-            ring_empty    : assert (u_dut.u_ch_buffer.empty == (u_dut.u_ch_buffer.count == 9'd0));
-            ring_full     : assert (u_dut.u_ch_buffer.ring_full == (u_dut.u_ch_buffer.count == 9'd256));
-            ring_range    : assert (u_dut.u_ch_buffer.count <= 9'd256);
-            ring_request  : assert (!u_dut.u_gram.rd_req || !u_dut.u_ch_buffer.empty);
-            drain_count   : assert (!running || !u_dut.u_pass.quant_started
-                                    || (14'(u_dut.u_pass.retired_count) == 14'(u_dut.u_pass.num_th)
-                                        && entered == 14'(u_dut.u_pass.num_th) && in_flight == 14'd0));
-            drain_before  : assert (!running || u_dut.u_pass.quant_started || (quant_clean && egress_clean));
+            `QUIET_HELPER(1, flow_balance, idle || entered == in_flight + 14'(u_dut.u_pass.retired_count))
+            `QUIET_HELPER(1, credit_range, u_dut.u_fstore.credits <= 4'd8)
+            `QUIET_HELPER(1, sinr_shared_used, !sinr_shared || (u_dut.u_sinr.used != 2'd0 && u_dut.u_fstore.s_valid))
+            `QUIET_HELPER(1, ring_empty, u_dut.u_ch_buffer.empty == (u_dut.u_ch_buffer.count == 9'd0))
+            `QUIET_HELPER(1, ring_full, u_dut.u_ch_buffer.ring_full == (u_dut.u_ch_buffer.count == 9'd256))
+            `QUIET_HELPER(1, ring_range, u_dut.u_ch_buffer.count <= 9'd256)
+            `QUIET_HELPER(1, ring_request, !u_dut.u_gram.rd_req || !u_dut.u_ch_buffer.empty)
+            `QUIET_HELPER(1, drain_count, !running || !u_dut.u_pass.quant_started
+                                          || (14'(u_dut.u_pass.retired_count) == 14'(u_dut.u_pass.num_th)
+                                              && entered == 14'(u_dut.u_pass.num_th) && in_flight == 14'd0))
+            `QUIET_HELPER(1, drain_before, !running || u_dut.u_pass.quant_started || (quant_clean && egress_clean))
 
             // Ring and Gram former request
-            ring_pointers : assert (9'(8'(u_dut.u_ch_buffer.write_ptr - u_dut.u_ch_buffer.read_ptr))
-                                    == (u_dut.u_ch_buffer.count & 9'hFF));
-            ring_access   : assert (u_dut.u_ch_buffer.access_valid == u_dut.u_gram.request_age[0]);
-            ring_word     : assert (u_dut.u_ch_buffer.rd_valid == u_dut.u_gram.request_age[1]);
-            gram_request  : assert (2'(u_dut.u_gram.rd_req) + 2'(u_dut.u_gram.request_age[0])
-                                    + 2'(u_dut.u_gram.request_age[1]) <= 2'd1);
-            gram_reserved : assert (u_dut.u_gram.reserved <= 2'd2
-                                    && (!u_dut.u_gram.rd_req || u_dut.u_gram.reserved <= 2'd1));
-            gram_step     : assert ((!u_dut.u_gram.rd_req || !u_dut.u_gram.busy || u_dut.u_gram.step >= 4'd13)
-                                    && (!u_dut.u_gram.request_age[0] || !u_dut.u_gram.busy
-                                        || u_dut.u_gram.step >= 4'd14)
-                                    && (!u_dut.u_gram.request_age[1] || !u_dut.u_gram.busy
-                                        || u_dut.u_gram.step == 4'd15));
+            `QUIET_HELPER(1, ring_pointers, 9'(8'(u_dut.u_ch_buffer.write_ptr - u_dut.u_ch_buffer.read_ptr))
+                                            == (u_dut.u_ch_buffer.count & 9'hFF))
+            `QUIET_HELPER(1, ring_access, u_dut.u_ch_buffer.access_valid == u_dut.u_gram.request_age[0])
+            `QUIET_HELPER(1, ring_word, u_dut.u_ch_buffer.rd_valid == u_dut.u_gram.request_age[1])
+            `QUIET_HELPER(1, gram_request, 2'(u_dut.u_gram.rd_req) + 2'(u_dut.u_gram.request_age[0])
+                                           + 2'(u_dut.u_gram.request_age[1]) <= 2'd1)
+            `QUIET_HELPER(1, gram_reserved, u_dut.u_gram.reserved <= 2'd2
+                                            && (!u_dut.u_gram.rd_req || u_dut.u_gram.reserved <= 2'd1))
+            `QUIET_HELPER(1, gram_step, (!u_dut.u_gram.rd_req || !u_dut.u_gram.busy || u_dut.u_gram.step >= 4'd13)
+                                        && (!u_dut.u_gram.request_age[0] || !u_dut.u_gram.busy
+                                            || u_dut.u_gram.step >= 4'd14)
+                                        && (!u_dut.u_gram.request_age[1] || !u_dut.u_gram.busy
+                                            || u_dut.u_gram.step == 4'd15))
 
-            gram_count    : assert (3'(u_dut.u_gram.reserved) == 3'(u_dut.u_gram.request_age[0])
-                                    + 3'(u_dut.u_gram.request_age[1]) + 3'(filling[0]) + 3'(filling[1])
-                                    + 3'(u_dut.u_gram.bank_full[0]) + 3'(u_dut.u_gram.bank_full[1]));
-            gram_order_ok : assert (gram_order);
-            gram_timed    : assert (gram_timing && issue_age != 5'd0
-                                    && (!u_dut.u_gram.busy || issue_age > 5'(u_dut.u_gram.step)));
-            gram_tail     : assert (!filling[!u_dut.u_gram.lane_bank] || (u_dut.u_gram.busy && issue_age <= 5'd5));
-            gram_present  : assert ((!filling[0] || stage_present[0]) && (!filling[1] || stage_present[1]));
-            gram_rotation : assert ((u_dut.u_gram.read_bank ^ u_dut.u_gram.fill_bank) == (occupied[0] ^ occupied[1])
-                                    && (occupied == 2'b00 || occupied[u_dut.u_gram.read_bank])
-                                    && (!u_dut.u_gram.bank_full[!u_dut.u_gram.read_bank]
-                                        || u_dut.u_gram.bank_full[u_dut.u_gram.read_bank])
-                                    && (!(u_dut.u_gram.rd_req || u_dut.u_gram.request_age != 2'b00)
-                                        || !occupied[u_dut.u_gram.fill_bank]));
-            gram_banks    : assert (!(filling[0] && u_dut.u_gram.bank_full[0])
-                                    && !(filling[1] && u_dut.u_gram.bank_full[1]));
-            gram_fill     : assert ((!u_dut.u_gram.busy || filling[u_dut.u_gram.lane_bank])
-                                    && (!u_dut.u_gram.busy || u_dut.u_gram.fill_bank != u_dut.u_gram.lane_bank)
-                                    && (!u_dut.u_gram.lanes[0].u_lane.op_reg_valid
-                                        || filling[u_dut.u_gram.lanes[0].u_lane.op_reg_bank])
-                                    && (!u_dut.u_gram.lanes[0].u_lane.part_valid
-                                        || filling[u_dut.u_gram.lanes[0].u_lane.part_bank])
-                                    && (!u_dut.u_gram.lanes[0].u_lane.acc_valid
-                                        || filling[u_dut.u_gram.lanes[0].u_lane.acc_bank])
-                                    && (!u_dut.u_gram.sum_valid[0] || filling[u_dut.u_gram.sum_bank[0]])
-                                    && (!u_dut.u_gram.shift_go || filling[u_dut.u_gram.shift_bank])
-                                    && (!u_dut.u_gram.diag_go || filling[u_dut.u_gram.diag_bank])
-                                    && (!u_dut.u_gram.write_valid || filling[u_dut.u_gram.write_bank]));
+            `QUIET_HELPER(1, gram_count, 3'(u_dut.u_gram.reserved) == 3'(u_dut.u_gram.request_age[0])
+                                         + 3'(u_dut.u_gram.request_age[1]) + 3'(filling[0]) + 3'(filling[1])
+                                         + 3'(u_dut.u_gram.bank_full[0]) + 3'(u_dut.u_gram.bank_full[1]))
+            `QUIET_HELPER(1, gram_order_ok, gram_order)
+            `QUIET_HELPER(1, gram_timed, gram_timing && issue_age != 5'd0
+                                         && (!u_dut.u_gram.busy || issue_age > 5'(u_dut.u_gram.step)))
+            `QUIET_HELPER(1, gram_tail, !filling[!u_dut.u_gram.lane_bank] || (u_dut.u_gram.busy && issue_age <= 5'd5))
+            `QUIET_HELPER(1, gram_present, (!filling[0] || stage_present[0]) && (!filling[1] || stage_present[1]))
+            `QUIET_HELPER(1, gram_rotation, (u_dut.u_gram.read_bank ^ u_dut.u_gram.fill_bank) == (occupied[0] ^ occupied[1])
+                                            && (occupied == 2'b00 || occupied[u_dut.u_gram.read_bank])
+                                            && (!u_dut.u_gram.bank_full[!u_dut.u_gram.read_bank]
+                                                || u_dut.u_gram.bank_full[u_dut.u_gram.read_bank])
+                                            && (!(u_dut.u_gram.rd_req || u_dut.u_gram.request_age != 2'b00)
+                                                || !occupied[u_dut.u_gram.fill_bank]))
+            `QUIET_HELPER(1, gram_banks, !(filling[0] && u_dut.u_gram.bank_full[0])
+                                         && !(filling[1] && u_dut.u_gram.bank_full[1]))
+            `QUIET_HELPER(1, gram_fill, (!u_dut.u_gram.busy || filling[u_dut.u_gram.lane_bank])
+                                        && (!u_dut.u_gram.busy || u_dut.u_gram.fill_bank != u_dut.u_gram.lane_bank)
+                                        && (!u_dut.u_gram.lanes[0].u_lane.op_reg_valid
+                                            || filling[u_dut.u_gram.lanes[0].u_lane.op_reg_bank])
+                                        && (!u_dut.u_gram.lanes[0].u_lane.part_valid
+                                            || filling[u_dut.u_gram.lanes[0].u_lane.part_bank])
+                                        && (!u_dut.u_gram.lanes[0].u_lane.acc_valid
+                                            || filling[u_dut.u_gram.lanes[0].u_lane.acc_bank])
+                                        && (!u_dut.u_gram.sum_valid[0] || filling[u_dut.u_gram.sum_bank[0]])
+                                        && (!u_dut.u_gram.shift_go || filling[u_dut.u_gram.shift_bank])
+                                        && (!u_dut.u_gram.diag_go || filling[u_dut.u_gram.diag_bank])
+                                        && (!u_dut.u_gram.write_valid || filling[u_dut.u_gram.write_bank]))
 
             // Factor loop and store
-            factor_out    : assert (u_dut.u_factor.f_valid
-                                    == (u_dut.u_factor.frame_valid[3] && u_dut.u_factor.phase == 4'd7));
-            factor_credit : assert (in_factor == in_loop + in_store);
-            store_depth   : assert (store_words <= 4'd8);
-            store_read    : assert (!u_dut.u_fstore.read_pending || !u_dut.u_fstore.s_valid);
+            `QUIET_HELPER(1, factor_out, u_dut.u_factor.f_valid
+                                         == (u_dut.u_factor.frame_valid[3] && u_dut.u_factor.phase == 4'd7))
+            `QUIET_HELPER(1, factor_credit, in_factor == in_loop + in_store)
+            `QUIET_HELPER(1, store_depth, store_words <= 4'd8)
+            `QUIET_HELPER(1, store_read, !u_dut.u_fstore.read_pending || !u_dut.u_fstore.s_valid)
 
             // SINR entries
-            sinr_range    : assert (u_dut.u_sinr.write_entry <= 2'd2 && u_dut.u_sinr.read_entry <= 2'd2);
-            sinr_used     : assert (u_dut.u_sinr.used == 2'd3 ? u_dut.u_sinr.write_entry == u_dut.u_sinr.read_entry
-                                                           : u_dut.u_sinr.used == sinr_count);
-            sinr_done     : assert ((!u_dut.u_sinr.entry_done[0] || sinr_occupied[0])
-                                    && (!u_dut.u_sinr.entry_done[1] || sinr_occupied[1])
-                                    && (!u_dut.u_sinr.entry_done[2] || sinr_occupied[2]));
-            sinr_slots    : assert ((!u_dut.u_sinr.live[0]
-                                     || u_dut.u_sinr.slot_entry[0] == back3(u_dut.u_sinr.write_entry, 2'd1))
-                                    && (!u_dut.u_sinr.live[1]
-                                        || u_dut.u_sinr.slot_entry[1] == back3(u_dut.u_sinr.write_entry,
-                                               2'(u_dut.u_sinr.live[0]) + 2'd1))
-                                    && (!u_dut.u_sinr.live[2]
-                                        || u_dut.u_sinr.slot_entry[2] == back3(u_dut.u_sinr.write_entry,
-                                               2'(u_dut.u_sinr.live[0]) + 2'(u_dut.u_sinr.live[1]) + 2'd1)));
-            sinr_live     : assert ((!u_dut.u_sinr.live[0] || sinr_occupied[u_dut.u_sinr.slot_entry[0]])
-                                    && (!u_dut.u_sinr.live[1] || sinr_occupied[u_dut.u_sinr.slot_entry[1]])
-                                    && (!u_dut.u_sinr.live[2] || u_dut.u_sinr.phase > 4'd11
-                                        || sinr_occupied[u_dut.u_sinr.slot_entry[2]]));
+            `QUIET_HELPER(1, sinr_range, u_dut.u_sinr.write_entry <= 2'd2 && u_dut.u_sinr.read_entry <= 2'd2)
+            `QUIET_HELPER(1, sinr_used, u_dut.u_sinr.used == 2'd3 ? u_dut.u_sinr.write_entry == u_dut.u_sinr.read_entry
+                                                               : u_dut.u_sinr.used == sinr_count)
+            `QUIET_HELPER(1, sinr_done, (!u_dut.u_sinr.entry_done[0] || sinr_occupied[0])
+                                        && (!u_dut.u_sinr.entry_done[1] || sinr_occupied[1])
+                                        && (!u_dut.u_sinr.entry_done[2] || sinr_occupied[2]))
+            `QUIET_HELPER(1, sinr_slots, (!u_dut.u_sinr.live[0]
+                                          || u_dut.u_sinr.slot_entry[0] == back3(u_dut.u_sinr.write_entry, 2'd1))
+                                         && (!u_dut.u_sinr.live[1]
+                                             || u_dut.u_sinr.slot_entry[1] == back3(u_dut.u_sinr.write_entry,
+                                                    2'(u_dut.u_sinr.live[0]) + 2'd1))
+                                         && (!u_dut.u_sinr.live[2]
+                                             || u_dut.u_sinr.slot_entry[2] == back3(u_dut.u_sinr.write_entry,
+                                                    2'(u_dut.u_sinr.live[0]) + 2'(u_dut.u_sinr.live[1]) + 2'd1)))
+            `QUIET_HELPER(1, sinr_live, (!u_dut.u_sinr.live[0] || sinr_occupied[u_dut.u_sinr.slot_entry[0]])
+                                        && (!u_dut.u_sinr.live[1] || sinr_occupied[u_dut.u_sinr.slot_entry[1]])
+                                        && (!u_dut.u_sinr.live[2] || u_dut.u_sinr.phase > 4'd11
+                                            || sinr_occupied[u_dut.u_sinr.slot_entry[2]]))
 
-            sinr_pending  : assert ((!u_dut.u_sinr.live[0] || !u_dut.u_sinr.entry_done[u_dut.u_sinr.slot_entry[0]])
-                                    && (!u_dut.u_sinr.live[1] || !u_dut.u_sinr.entry_done[u_dut.u_sinr.slot_entry[1]])
-                                    && (!u_dut.u_sinr.live[2] || u_dut.u_sinr.phase > 4'd11
-                                        || !u_dut.u_sinr.entry_done[u_dut.u_sinr.slot_entry[2]]));
+            `QUIET_HELPER(1, sinr_pending, (!u_dut.u_sinr.live[0] || !u_dut.u_sinr.entry_done[u_dut.u_sinr.slot_entry[0]])
+                                           && (!u_dut.u_sinr.live[1] || !u_dut.u_sinr.entry_done[u_dut.u_sinr.slot_entry[1]])
+                                           && (!u_dut.u_sinr.live[2] || u_dut.u_sinr.phase > 4'd11
+                                               || !u_dut.u_sinr.entry_done[u_dut.u_sinr.slot_entry[2]]))
 
             // Mapper sequence
-            mapper_phase  : assert ((u_dut.u_mapper.phase & (u_dut.u_mapper.phase - 10'd1)) == '0
-                                    && u_dut.u_mapper.busy == (u_dut.u_mapper.phase != '0)
-                                    && u_dut.u_mapper.pt_valid == (u_dut.u_mapper.phase[5:2] != '0)
-                                    && u_dut.u_mapper.prod_valid == (u_dut.u_mapper.phase[6:3] != '0)
-                                    && u_dut.u_mapper.mi_valid == (u_dut.u_mapper.phase[7:4] != '0));
-            mapper_retire : assert ((!u_dut.u_mapper.th_retired || u_dut.u_mapper.phase == '0)
-                                    && (!u_dut.u_mapper.last_retired || u_dut.u_mapper.th_retired));
+            `QUIET_HELPER(1, mapper_phase, (u_dut.u_mapper.phase & (u_dut.u_mapper.phase - 10'd1)) == '0
+                                           && u_dut.u_mapper.busy == (u_dut.u_mapper.phase != '0)
+                                           && u_dut.u_mapper.pt_valid == (u_dut.u_mapper.phase[5:2] != '0)
+                                           && u_dut.u_mapper.prod_valid == (u_dut.u_mapper.phase[6:3] != '0)
+                                           && u_dut.u_mapper.mi_valid == (u_dut.u_mapper.phase[7:4] != '0))
+            `QUIET_HELPER(1, mapper_retire, (!u_dut.u_mapper.th_retired || u_dut.u_mapper.phase == '0)
+                                            && (!u_dut.u_mapper.last_retired || u_dut.u_mapper.th_retired))
+
+            // Quantizer issue, items and record slots
+            `QUIET_HELPER(4, quant_sizing, (!u_dut.u_quant.sizing || (active && u_dut.num_tones != 9'd0
+                                                                      && (u_dut.u_quant.num_sb != 5'd0
+                                                                          || u_dut.u_quant.size_acc == 10'd0)))
+                                           && (!u_dut.u_quant.size_ok || u_dut.u_quant.num_sb != 5'd0)
+                                           && !(u_dut.u_quant.sizing && u_dut.u_quant.size_ok))
+            `QUIET_HELPER(4, quant_running, !u_dut.u_quant.running
+                                            || (active && u_dut.u_pass.quant_started && u_dut.u_quant.size_ok
+                                                && !u_dut.u_quant.drain_pend && !u_dut.quant_start))
+            `QUIET_HELPER(4, quant_pending, !u_dut.u_quant.drain_pend || (active && u_dut.u_pass.quant_started))
+            `QUIET_HELPER(4, quant_issue, !(u_dut.u_quant.issuing && u_dut.u_quant.waiting)
+                                          && (!(u_dut.u_quant.issuing || u_dut.u_quant.waiting)
+                                              || (u_dut.u_quant.running && u_dut.u_quant.iss_hyp <= final_hyp))
+                                          && (!u_dut.u_quant.waiting || (u_dut.u_quant.next_wb && u_dut.u_quant.iss_sb == 5'd0))
+                                          && (!u_dut.u_quant.issuing || u_dut.u_quant.next_wb
+                                              || u_dut.u_quant.iss_sb < u_dut.u_quant.num_sb)
+                                          && (!u_dut.u_quant.running || u_dut.u_quant.issuing || u_dut.u_quant.waiting
+                                              || (u_dut.u_quant.iss_hyp == u_dut.num_hyp && u_dut.u_quant.next_wb))
+                                          && (!u_dut.u_quant.running || !u_dut.u_quant.next_wb
+                                              || u_dut.u_quant.iss_sb == 5'd0))
+            `QUIET_HELPER(4, quant_idle, u_dut.u_quant.running || (quant_empty && !u_dut.u_quant.q_valid))
+            `QUIET_HELPER(5, quant_items, item_ordered && item_formed)
+            `QUIET_HELPER(4, quant_slots, 5'(u_dut.u_quant.alloc) == slots_held && u_dut.u_quant.alloc <= 2'd2)
+            `QUIET_HELPER(4, quant_records, (u_dut.u_quant.rec_wr == u_dut.u_quant.rec_rd
+                                             ? u_dut.u_quant.rec_full[0] == u_dut.u_quant.rec_full[1]
+                                             : u_dut.u_quant.rec_full[u_dut.u_quant.rec_rd]
+                                               && !u_dut.u_quant.rec_full[u_dut.u_quant.rec_wr])
+                                            && (!u_dut.u_quant.rec_full[0] || u_dut.u_quant.records[0].hyp <= final_hyp)
+                                            && (!u_dut.u_quant.rec_full[1] || u_dut.u_quant.records[1].hyp <= final_hyp)
+                                            && (!u_dut.u_quant.rec_full[0] || u_dut.u_quant.records[0].hyp < u_dut.u_quant.iss_hyp)
+                                            && (!u_dut.u_quant.rec_full[1] || u_dut.u_quant.records[1].hyp < u_dut.u_quant.iss_hyp)
+                                            && (!(u_dut.u_quant.rec_full[0] && u_dut.u_quant.rec_full[1])
+                                                || u_dut.u_quant.records[u_dut.u_quant.rec_rd].hyp
+                                                   < u_dut.u_quant.records[!u_dut.u_quant.rec_rd].hyp))
 
             // The last report word leaves the quantizer after its final read
-            last_word     : assert (!(u_dut.u_quant.q_valid && u_dut.u_quant.q_last) || quant_drained);
-            last_done     : assert (!u_dut.u_quant.drain_done || (quant_drained && !u_dut.u_quant.q_valid));
-            last_fifo     : assert (!last_in_fifo || (quant_drained && !u_dut.u_quant.q_valid));
-            last_port     : assert (!(u_dut.u_egress.rpt_valid && u_dut.u_egress.rpt_last)
-                                    || (quant_drained && !u_dut.u_quant.q_valid && u_dut.u_egress.count == 4'd0));
-            last_sent     : assert (!u_dut.u_egress.last_sent
-                                    || (quant_drained && !u_dut.u_quant.q_valid && !u_dut.u_quant.running
-                                        && !u_dut.u_quant.drain_done && u_dut.u_egress.count == 4'd0
-                                        && !u_dut.u_egress.rpt_valid));
+            `QUIET_HELPER(4, last_started, !((u_dut.u_quant.q_valid && u_dut.u_quant.q_last) || u_dut.u_quant.drain_done
+                                             || last_in_fifo || (u_dut.u_egress.rpt_valid && u_dut.u_egress.rpt_last)
+                                             || u_dut.u_egress.last_sent)
+                                           || (u_dut.u_pass.quant_started && !u_dut.quant_start && u_dut.u_quant.size_ok
+                                               && !u_dut.u_quant.sizing && !u_dut.u_quant.drain_pend))
+            `QUIET_HELPER(4, egress_count, u_dut.u_egress.count <= 4'd8
+                                           && u_dut.u_egress.write_ptr - u_dut.u_egress.read_ptr == u_dut.u_egress.count[2:0])
+            `QUIET_HELPER(4, last_newest, !last_early && !(last_in_fifo && u_dut.u_egress.rpt_valid && u_dut.u_egress.rpt_last))
+            `QUIET_HELPER(4, last_word, !(u_dut.u_quant.q_valid && u_dut.u_quant.q_last)
+                                        || (quant_drained && u_dut.u_quant.running && !u_dut.u_quant.drain_done))
+            `QUIET_HELPER(4, last_done, !u_dut.u_quant.drain_done
+                                        || (quant_drained && !u_dut.u_quant.q_valid && u_dut.u_quant.running))
+            `QUIET_HELPER(4, last_fifo, !last_in_fifo || (quant_drained && !u_dut.u_quant.q_valid
+                                                          && (u_dut.u_quant.drain_done || !u_dut.u_quant.running)))
+            `QUIET_HELPER(4, last_port, !(u_dut.u_egress.rpt_valid && u_dut.u_egress.rpt_last)
+                                        || (quant_drained && !u_dut.u_quant.q_valid && u_dut.u_egress.count == 4'd0
+                                            && !u_dut.u_quant.running && !u_dut.u_quant.drain_done))
+            `QUIET_HELPER(4, last_sent, !u_dut.u_egress.last_sent
+                                        || (quant_drained && !u_dut.u_quant.q_valid && !u_dut.u_quant.running
+                                            && !u_dut.u_quant.drain_done && u_dut.u_egress.count == 4'd0
+                                            && !u_dut.u_egress.rpt_valid))
 
             // Units are empty between passes and while a pass is set up
-            idle_clean    : assert (!(idle && !u_dut.flush || setup)
-                                    || (ring_clean && gram_clean && factor_clean && sinr_clean
-                                        && mapper_clean && quant_clean && egress_clean));
+            `QUIET_HELPER(1, idle_clean, !(idle && !u_dut.flush || setup)
+                                         || (ring_clean && gram_clean && factor_clean && sinr_clean
+                                             && mapper_clean && quant_clean && egress_clean))
         end
     end
 

@@ -162,6 +162,18 @@ proof quiet_gate pass prove - "abc orpos; pdr" quiet_engine \
 proof quiet_gate_wrong fail bmc 40 "abc bmc3" quiet_engine \
   "quiet_engine.sv quiet_clock.sv macro_stubs.sv" "$all_rtl" "--blackboxed-module reg_port -DWRONG_QUIET" "$quiet_model"
 
+# 12: the same helpers split into five groups. Each task proves one group by k-induction and
+# assumes that every helper held in the cycle before (QUIET_GROUP in quiet_engine.sv), so the
+# five together hold in every cycle by induction over the cycles.
+for group in 1 2 3 4 5; do
+  proof quiet_group$group pass prove 2 "smtbmc yices" quiet_engine \
+    "quiet_engine.sv quiet_clock.sv macro_stubs.sv" "$all_rtl" \
+    "--blackboxed-module reg_port -DQUIET_GROUP=$group" "$quiet_model"
+done
+proof quiet_group_wrong fail bmc 8 "smtbmc yices" quiet_engine \
+  "quiet_engine.sv quiet_clock.sv macro_stubs.sv" "$all_rtl" \
+  "--blackboxed-module reg_port -DQUIET_GROUP=1 -DWRONG_QUIET" "$quiet_model"
+
 # 95 and 107: the ring, both Gram formers and both factor loops and stores joined as in the
 # engine, every output toward the rest of the block equal in every cycle. Its k-induction
 # took 1649 to 1854 s, so it has an hour of its own. All five macros
