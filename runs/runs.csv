@@ -81,3 +81,6 @@ eco8,85bcf18,one detailed-router pass on release3 final database without edits (
 eco9,85bcf18,one detailed-router pass on release3 route.odb without edits (fill removed),,,,,966,,,the same 966 markers as eco8 on a database whose detailed route ended with 0: the markers appear on reading back routed wires; not from the Vt swaps
 eco10,3c30fa6,eco-edits on release3's final database with rule nets held to LEF spacing,23.9,0,5.4,,0,,,0 markers after 2 passes (3 then 0); 102469 of 102469 untouched nets kept wires; 333 rules and wires restored; 31 min at 31.8 GB; not taken to sign-off
 ci9,41f46f5,CI from a clean clone (global placement),,,,,,,,.ci/run with an empty HOME and PATH /usr/local/bin:/usr/bin:/bin: python3-pytest installed from apt; status 0 in 18.9 min (NUM_CORES 4; formal runs shared the machine); bench 16 of 16; mutants 2 of 2; check_floorplan pass; early run 4 passed
+proofs1,7a33de7,proofs (survivors 12 95 107; PROOF_ONLY; 6 jobs),,,,,,,,16 tasks as expected: gram_factor_miter PASS 1642 s (k-induction 3); halves 644 s and 93 s; off_done_miter 566 s; factor_miter 310 s; wrong twins FAIL; PORTS PASS; runner was the copy before the clamp tasks were added
+proofs2,7a33de7,proofs (survivor 18; PROOF_ONLY; 4 jobs),,,,,,,,clamp_off_bound PASS 40 s; clamp_lane PASS 319 s; clamp_compress 3 trees PASS; clamp_rows PASS 2^24 pairs 166 s; clamp_bound 10 of 10 unsat; 7 wrong twins FAIL; clamp_off_diagonal UNDECIDED 1800 s; status 1
+proofs3,b05a3fe,proofs (survivor 12; PROOF_ONLY; 8 jobs),,,,,,,,quiet_group1-5 PASS (35-348 s; k-induction 2); quiet_group_wrong FAIL step 5; quiet_gate_wrong FAIL step 5; quiet_gate UNDECIDED 1800 s; status 1
