@@ -511,3 +511,32 @@ The SRAM macros have a typical-only Liberty view. Timing through them carries a 
 that starts or ends at an SRAM is therefore an estimate, and so is every arc of the Liberty
 models that rests on such a path. The SRAM power of section 8, and the IR drop of section 3
 that follows from it, are estimates too.
+
+12. Engineering changes
+=======================
+
+12.1 Revision 2
+---------------
+
+Revision 2 refuses a setup with SIGMA2 = 0 and reads 32'h4351_4902 from ID, as the
+Mayenne-CQI interface specification, section 4, gives. Its ports, register map, other reset
+values, timing and throughput are those of release 1.1.
+
+Revision 2 was made as an all-layer functional ECO on the routed database of release 1.1. The
+changed logic is the registered setup check of the pass controller, which gains the test of
+SIGMA2 against 0, and the ID constant of the register port. The base holds no spare cells, so
+this logic is built from new standard cells placed in free sites next to their loads. Every
+cell of release 1.1 is locked in place, and only the changed nets are rerouted. The placement,
+pins, outline and clock tree of release 1.1 are kept, and the outline of section 1 and the pins
+of section 2 apply to revision 2 unchanged. Every other figure in these notes names the run that
+measured it, and none of those runs is of revision 2.
+
+12.2 Metal-only changes
+-----------------------
+
+A metal-only change alters the metal and via layers alone and leaves the base layers as they
+are. It needs spare cells, or gate-array filler cells, placed with the base and tied off, which
+a later change reconnects in metal and vias. The block holds neither, so every change made to
+it so far has been all-layer. A future base could carry a spare-cell set of a few NAND, NOR,
+inverter, flip-flop and buffer cells in each region, with their inputs tied, at a small cost in
+area.

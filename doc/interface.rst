@@ -10,6 +10,10 @@ serves the channel stream and the report stream. The control domain runs on ``ct
 at 250 MHz and serves the register port. The two clocks are asynchronous. All outputs
 are driven from registers.
 
+This specification describes revision 2 of the block. Revision 1 (release 1.1) had the same
+ports and registers, but its setup check accepted SIGMA2 = 0 and its ID register read
+32'h4351_4901.
+
 The ports are listed below by interface.
 
 ============== ===== ====== ========== ==================================================
@@ -187,7 +191,7 @@ the start of a pass.
 ======= ============ ========= ===================================================== ==============
 Address Name         Access    Fields                                                Reset
 ======= ============ ========= ===================================================== ==============
-0x00    ID           RO        [31:0] identifier                                     32'h4351_4901
+0x00    ID           RO        [31:0] identifier                                     32'h4351_4902
 0x01    CTRL         WO        [0] START, [1] ABORT, read as 0                       0
 0x02    STATUS       RO, W1C   see section 4.3                                       0
 0x03    IRQ_EN       RW        [6:2] interrupt enables for STATUS[6:2]               0
@@ -216,7 +220,7 @@ Bit   Name           Meaning
 3     ABORTED        A pass or an acknowledged start was ended by a compute reset or ABORT
 4     FRAME_ERR      A frame of the wrong length was discarded
 5     TAG_ERR        A tag was out of range or out of order, or TH were missing
-6     SETUP_ERR      A start was refused because the setup was invalid
+6     SETUP_ERR      A start was refused because the setup was invalid (section 4.4)
 ===== ============== ===================================================================
 
 ``reg_irq`` is the OR of STATUS[i] AND IRQ_EN[i] for i from 2 to 6, from a register.
@@ -238,8 +242,14 @@ served. A write to a captured register while a pass runs with no start held comp
 once. It changes the register and not the running pass.
 
 The setup is valid when NUM_TONES is at least 1, NUM_HYP is 1 to 12, SB_SIZE is at least
-1, 19 x SB_SIZE is at least NUM_TONES, and N1 is at most RANK for every hypothesis below
-NUM_HYP. An invalid setup consumes the start, sets SETUP_ERR and sends no report.
+1, 19 x SB_SIZE is at least NUM_TONES, N1 is at most RANK for every hypothesis below
+NUM_HYP, and SIGMA2 is not 0. An invalid setup consumes the start, sets SETUP_ERR and sends
+no report.
+
+SIGMA2 = 0 is refused because it saturates every SINR at 16383 (Mayenne-CQI block
+specification, section 3.5). Every codeword would then report the highest CQI that its
+modulation can reach, whatever the channel, and link adaptation would take that report as
+valid.
 
 CTRL.ABORT ends the running pass at once. The pipeline and the ring are emptied, no
 report is sent and ABORTED is set. The register file and a held start are kept. With no

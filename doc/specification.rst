@@ -19,6 +19,9 @@ cycles. A pass of 273 tones and 12 hypotheses is 3,276 TH, or 52,416 cycles (46.
 compute. Four such passes share a 500 us slot, so the engine is idle for more than half
 of it. The ports, registers and report format are given in the interface specification.
 
+This specification describes revision 2 of the block. Revision 1 (release 1.1) differed only in
+that its setup check accepted SIGMA2 = 0 and its ID register read 32'h4351_4901.
+
 1.1 Size
 --------
 
@@ -210,7 +213,8 @@ product p_k = SIGMA2 q_k equals mp x 2^(xp + xs + xq + E), where E is the larges
 Since 1 + SINR = 1 / p, the unit gives t_k = -log2(p_k) with the log taken by Mitchell's
 approximation. The integer part is the position of the leading one, and the 10 fraction bits
 are the next bits of the mantissa, truncated. t_k is limited to [0, 16383], so it has
-4 integer and 10 fraction bits. SIGMA2 = 0 gives 16383.
+4 integer and 10 fraction bits. SIGMA2 = 0 would give 16383 on every layer, and a setup with
+SIGMA2 = 0 is refused at the start (interface specification, section 4.4).
 
 3.6 Mutual information
 ----------------------
