@@ -238,7 +238,17 @@ gate-idle:
 proofs:
 	FORMAL_JOBS=$(NUM_CORES) sh tests/formal/run_proofs.sh
 
-ci: model-test reset-check bench gplace early check-floorplan
+# The ECO's checks that need only its sources; its layout starts from a routed database, so it has
+# no early run here
+.PHONY: eco1-bench eco1-model-test
+eco1-bench: eco1-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff_eco1_bench
+
+eco1-model-test: eco1-source
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/tests/test_model.py
+
+# make -j2 takes these in order, so the flow starts beside the base's bench
+ci: model-test reset-check bench gplace eco1-model-test eco1-reset-check eco1-bench early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layout
