@@ -11,12 +11,15 @@ include = [
     "signoff/cqi_engine.common.toml",
     "signoff/cqi_engine_eco1.removed.toml",
 ]
-design  = "eco/design.json"
+design  = "$design_file"
 
-# The ECO's build folder and the base build folder that holds its start database
+# The ECO's design description, its build folder, and the base build folder that holds its start
+# database. eco/trial_rev1.json pairs release 1.1's RTL with the revision 2 bench, for the trial
+# in which that bench must fail.
 [vars]
-build      = "build/cqi_engine_eco1"
-base_build = "build/cqi_engine"
+design_file = "eco/design.json"
+build       = "build/cqi_engine_eco1"
+base_build  = "build/cqi_engine"
 
 [files]
 synth = "$build/orfs/results/asap7/cqi_engine/base/1_2_yosys.v"
