@@ -261,6 +261,40 @@ proc source_net {source} {
     return $net
 }
 
+# A register or port net that gains more than four loads drives them through a buffer of their
+# own, so its old loads keep their slew. In the first trial, reg_addr[1] gained 51 loads and 64 pins
+# missed the 320 ps slew limit at SS.
+set fanout_limit  4
+set fanout_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set load_counts [dict create]
+foreach cell $cells {
+    foreach {pin source} [lindex $cell 2] {
+        if {[string match register:* $source] || [string match port:* $source]} {
+            dict incr load_counts $source
+        }
+    }
+}
+set fanout_buffers [dict create]
+set fanout_nets [dict create]
+proc fanout_net {source} {
+    global block prefix fanout_limit fanout_master load_counts fanout_buffers fanout_nets new_insts rerouted
+    if {![dict exists $load_counts $source] || [dict get $load_counts $source] <= $fanout_limit} {
+        return [source_net $source]
+    }
+    if {![dict exists $fanout_nets $source]} {
+        set count [dict size $fanout_nets]
+        set buffer [odb::dbInst_create $block $fanout_master ${prefix}_fanout_$count]
+        set net [odb::dbNet_create $block ${prefix}_fanout_net_$count]
+        [$buffer findITerm A] connect [source_net $source]
+        [$buffer findITerm Y] connect $net
+        lappend new_insts $buffer
+        dict set fanout_buffers [$buffer getName] 1
+        dict set fanout_nets $source $net
+        dict set rerouted [$net getName] 1
+    }
+    return [dict get $fanout_nets $source]
+}
+
 set index 0
 foreach cell $cells {
     lassign $cell name master pins
@@ -268,7 +302,7 @@ foreach cell $cells {
     incr index
     lappend new_insts $inst
     foreach {pin source} $pins {
-        [$inst findITerm $pin] connect [source_net $source]
+        [$inst findITerm $pin] connect [fanout_net $source]
     }
 }
 foreach sink $sinks {
@@ -290,7 +324,7 @@ foreach inst $new_insts {
         }
     }
 }
-puts "cells added: [llength $new_insts] (tie cells: $tie_count)"
+puts "cells added: [llength $new_insts] (tie cells: $tie_count, fanout buffers: [dict size $fanout_buffers])"
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -314,6 +348,8 @@ for {set round 0} {$round < 20} {incr round} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
+            # A fanout buffer is placed among its new loads
+            if {[dict exists $fanout_buffers [$inst getName]] && ![$iterm isOutputSignal]} continue
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
@@ -384,6 +420,17 @@ puts "nets to reroute: [dict size $rerouted]"
 
 global_route -end_incremental
 
+# ----------------------------------------------------------------------------
+# Slew at global route
+# ----------------------------------------------------------------------------
+
+set_wire_models
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_check_types -max_slew -max_capacitance -violators
+
 prune_guides $block $rerouted $new_insts
 
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
@@ -437,10 +484,6 @@ write_spef $build/reports/eco_logic.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/eco_logic.spef
 }
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -39,15 +39,17 @@ keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # ----------------------------------------------------------------------------
 
 # Ceilings from the cones of the three changed register inputs (runs/eco11.rst). The new cones
-# hold 217 cells, and the old cones in release 1.1's final netlist 257. Their nets number 376 and
-# 392, and the changed nets and any neighbours that the router rips up must stay within the sum.
+# hold 217 cells and read 159 register and port nets, each of which may get one fanout buffer; the
+# old cones in release 1.1's final netlist hold 257 cells. The nets of the new cones (376), of
+# the fanout buffers (159) and of the old cones (392) bound the nets that the ECO and the
+# router's rip-ups may touch.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 217
+max    = 376
 
 [[goal]]
 figure = "cells_removed"
@@ -55,4 +57,4 @@ max    = 257
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 768
+max    = 927
