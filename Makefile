@@ -254,8 +254,10 @@ ci: model-test reset-check bench gplace eco1-model-test eco1-reset-check eco1-be
 # Project checks on the final layout
 # ----------------------------------------------------------------------------
 
-# The ECO runs these on its own build folder, with nothing to make first
-CHECK_DEPS ?= final
+# The ECO runs these on its own build folder, with nothing to make first, and its bench from the
+# patched copy
+CHECK_DEPS   ?= final
+BENCH_SOURCE ?= .
 
 .PHONY: scan-check idle-ratio vt-mix
 scan-check: $(CHECK_DEPS)
@@ -264,7 +266,7 @@ scan-check: $(CHECK_DEPS)
 
 idle-ratio: $(CHECK_DEPS)
 	python3 scripts/idle_ratio.py $(BUILD_DIR)/final.v --db $(BUILD_DIR)/final.odb \
-	    --work $(BUILD_DIR)/idle_ratio --threads $(NUM_CORES)
+	    --work $(BUILD_DIR)/idle_ratio --threads $(NUM_CORES) --source $(BENCH_SOURCE)
 
 vt-mix: $(CHECK_DEPS)
 	python3 scripts/vt_mix.py $(BUILD_DIR)/final.odb --work $(BUILD_DIR)/vt_mix
@@ -340,7 +342,8 @@ ECO_PREFIX  = rev2
 BASE_BUILD ?= $(BUILD_DIR)
 BASE_NETLIST = $(abspath $(BASE_BUILD))/orfs/results/asap7/cqi_engine/$(FLOW_VARIANT)/1_2_yosys.v
 
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) BASE_BUILD=$(BUILD_DIR) CHECK_DEPS=
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) BASE_BUILD=$(BUILD_DIR) CHECK_DEPS= \
+           BENCH_SOURCE=$(ECO_SOURCE)
 
 .PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-logic eco1-cones-stage eco1-logic-stage eco1-final-stage
 eco1-source:
@@ -410,7 +413,10 @@ eco1-pin-table:
 	PIN_DB=$(ECO_BUILD)/final.odb PIN_TABLE=$(ECO_BUILD)/pin_table.rst $(OPENROAD) scripts/pin_table.tcl
 	diff doc/pin_table.rst $(ECO_BUILD)/pin_table.rst && echo "pin table of the ECO equals doc/pin_table.rst"
 
-eco1-scan-check eco1-idle-ratio eco1-vt-mix:
+eco1-idle-ratio: eco1-source
+	$(ECO_MAKE) idle-ratio
+
+eco1-scan-check eco1-vt-mix:
 	$(ECO_MAKE) $(@:eco1-%=%)
 
 # The SRAM clock lead on the ECO's views, a report as for the base

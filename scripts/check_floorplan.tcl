@@ -253,9 +253,10 @@ foreach script [glob $::env(FLOW_DIR)/*.tcl] {
 # ----------------------------------------------------------------------------
 
 # Every clock gate opens on scan_en, so chains shift through gated branches. Repair may have
-# buffered the enable, so the net is followed back through buffers to its port.
+# buffered the enable, so the net is followed back through buffers to its port. On a final
+# database the chain is up to 47 buffers long (release4), so the walk stops only at 256.
 proc source_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 256} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
         }

@@ -171,8 +171,8 @@ def saif_safe_netlist(netlist, work):
 # Gate-level build
 # ----------------------------------------------------------------------------
 
-def build_simulator(netlist, models, work, threads):
-    sources = [ROOT / name for name in BENCH] + [netlist] + models
+def build_simulator(netlist, models, work, threads, source):
+    sources = [source / name for name in BENCH] + [netlist] + models
     digest = hashlib.sha256()
     for path in sources:
         digest.update(path.read_bytes())
@@ -190,6 +190,9 @@ def build_simulator(netlist, models, work, threads):
                "--timescale", "1ns/1ps", "--Mdir", str(work / "obj"), "-o", "workload_sim",
                "-j", str(threads), "--output-split", "20000",
                "-MAKEFLAGS", "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1"]
+    # A patched copy's bench reads the copy's cases
+    if source.resolve() != ROOT:
+        command.append(f'-DCASE_DIR="{source.relative_to(ROOT)}/tests/cases/"')
     command += [str(path) for path in sources]
     code, seconds = run(command, work / "build.log")
     if code != 0 or not binary.is_file():
@@ -304,6 +307,7 @@ def main():
     parser.add_argument("--limit", type=float, default=14.0, help="largest idle ratio, percent")
     parser.add_argument("--work", default="build/idle_ratio")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_CORES", "4")))
+    parser.add_argument("--source", default=".", help="folder of the bench, such as the ECO's patched copy")
     arguments = parser.parse_args()
 
     netlist = Path(arguments.netlist).resolve()
@@ -321,7 +325,8 @@ def main():
     simulated, renamed = saif_safe_netlist(netlist, work)
     marks = ", ".join(f"'{mark}' as '{text}'" for mark, text in NAME_MARKS.items())
     print(f"net names       {renamed} renamed for the SAIF reader: {marks}")
-    binary, build_seconds = build_simulator(simulated, models, work, arguments.threads)
+    source = ROOT / arguments.source
+    binary, build_seconds = build_simulator(simulated, models, work, arguments.threads, source)
 
     # Whole run first, for the bench's verdict and its window figures
     figures, full_seconds = full_run(binary, work, period_ns)
