@@ -526,10 +526,23 @@ Revision 2 was made as an all-layer functional ECO on the routed database of rel
 changed logic is the registered setup check of the pass controller, which gains the test of
 SIGMA2 against 0, and the ID constant of the register port. The base holds no spare cells, so
 this logic is built from new standard cells placed in free sites next to their loads. Every
-cell of release 1.1 is locked in place, and only the changed nets are rerouted. The placement,
-pins, outline and clock tree of release 1.1 are kept, and the outline of section 1 and the pins
-of section 2 apply to revision 2 unchanged. Every other figure in these notes names the run that
-measured it, and none of those runs is of revision 2.
+cell of release 1.1 is locked in place, and only the changed nets are rerouted, together with
+the neighbours that the detailed router rips up to clear its markers. The placement, pins,
+outline and clock tree of release 1.1 are kept, and the outline of section 1 and the pins of
+section 2 apply to revision 2 unchanged. Every other figure in these notes names the run that
+measured it.
+
+The table below gives the size of the change in run release4, as the sign-off command's frozen
+check counts it against release 1.1's final database.
+
+===================== ======== ==========================================================
+Figure                Value    Note
+===================== ======== ==========================================================
+Cells added           225      217 cone cells and 8 fanout buffers
+Cells removed         114      cells of the old cones that drove only the changed registers
+Start cells moved     0
+Nets rerouted         588      462 changed nets and 126 neighbours
+===================== ======== ==========================================================
 
 12.2 Metal-only changes
 -----------------------

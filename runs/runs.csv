@@ -84,3 +84,8 @@ ci9,41f46f5,CI from a clean clone (global placement),,,,,,,,.ci/run with an empt
 proofs1,7a33de7,proofs (survivors 12 95 107; PROOF_ONLY; 6 jobs),,,,,,,,16 tasks as expected: gram_factor_miter PASS 1642 s (k-induction 3); halves 644 s and 93 s; off_done_miter 566 s; factor_miter 310 s; wrong twins FAIL; PORTS PASS; runner was the copy before the clamp tasks were added
 proofs2,7a33de7,proofs (survivor 18; PROOF_ONLY; 4 jobs),,,,,,,,clamp_off_bound PASS 40 s; clamp_lane PASS 319 s; clamp_compress 3 trees PASS; clamp_rows PASS 2^24 pairs 166 s; clamp_bound 10 of 10 unsat; 7 wrong twins FAIL; clamp_off_diagonal UNDECIDED 1800 s; status 1
 proofs3,b05a3fe,proofs (survivor 12; PROOF_ONLY; 8 jobs),,,,,,,,quiet_group1-5 PASS (35-348 s; k-induction 2); quiet_group_wrong FAIL step 5; quiet_gate_wrong FAIL step 5; quiet_gate UNDECIDED 1800 s; status 1
+bench6,f04ff8f,revision 2 bench on the patched copy and on release 1.1's RTL,,,,,,,,patched copy: 16 of 16; coverage 99.6% 99.1%; mutants 28 of 30 and 18 of 20 (survivors 13 18 95 107); release 1.1 RTL with the new bench: 0 of 12 runs pass; misses on ID and bad_sigma0 only
+eco11,bddb68d,revision 2 ECO trial on release3's final database,23.9,,,,0,,,217 cells added 114 swept 454 changed nets 136 neighbours rewired; 0 markers after 4 passes; 31.5 min at 32.3 GB; sign-off timing: slack 36 of 36 but slew 64 pins over (worst 376 ps on reg_addr[1] with 51 new loads); frozen placement listed the 114 swept cells
+sdc1,draft,scripts/compare_sdc.py on release 1.1's views (release3) before the committed side took the shift don't-care,,,,,,,,SDC COMPARE FAIL: func SS clk interfaces up to 2.7 ps over the 2 ps tolerance; shift mode without the don't-care on the committed side untimed gated registers (hand-off hold -5.07 ps at scan_out[3] FF); a copy with one budget moved 10 ps fails
+release4,d81ba6d,release 1.2: base rebuilt and revision 2 ECO (make final eco1 signoff-base signoff-eco1 handoff handoff-check sdc-compare eco1-sram-lead; --release on both),23.8,0,2.7,,0,102901,,base SIGNOFF PASS 29 (release run); ECO SIGNOFF PASS 30 (release run; the first ECO release run lost coverage to a remade copy) with frozen 7 of 7 and goals 6 of 6; 225 added 114 removed 0 moved 588 nets rerouted; ECO stage 26.2 min at 33.1 GB; Liberty 580 arcs x4 pass; LEF pass and equal to release3's; SDC compare pass; base hold +5.4 ps
+ci10,d81ba6d,CI from a clean clone (global placement; base and ECO groups),,,,,,,,.ci/run with an empty HOME and PATH /usr/local/bin:/usr/bin:/bin: status 0 in 22.9 min (NUM_CORES 4; a 4-job sign-off run shared the machine); base bench 16 of 16 mutants 2 of 2; ECO model test reset check bench 16 of 16 coverage mutants 2 of 2; check_floorplan pass; early run 4 passed
