@@ -346,11 +346,11 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) BASE_BUILD=$(BUIL
            BENCH_SOURCE=$(ECO_SOURCE)
 
 .PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-logic eco1-cones-stage eco1-logic-stage eco1-final-stage
+# The patched copy is made once for each content of the patch and its inputs, and a copy that a
+# check may be reading is never changed or deleted (scripts/eco_source.sh), so ECO targets can run
+# side by side
 eco1-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	sh scripts/eco_source.sh $(ECO_PATCH) $(ECO_SOURCE)
 
 eco1-synth: eco1-source
 	$(ECO_MAKE) synth RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | tr '\n' ' ')"
