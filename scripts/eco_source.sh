@@ -1,7 +1,7 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
 # eco_source.sh
-# The ECO's patched copy of the sources, made once for each content
+# The ECO's patched copy, made once per content
 # ----------------------------------------------------------------------------
 
 # Usage, from the project root: sh scripts/eco_source.sh PATCH LINK

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # hold_census.py
-# Hold buffers of a build by the kind of endpoint they serve, with their area and leakage
+# Hold buffers by endpoint kind, area and leakage
 # ----------------------------------------------------------------------------
 
 # A stage's hold buffers are the instances new in its database whose names carry the repair's

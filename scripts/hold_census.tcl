@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # hold_census.tcl
-# Instance lists of a database, and the hold buffers of one by the endpoints they serve
+# Instance lists and hold-buffer endpoints of a database
 # ----------------------------------------------------------------------------
 
 # Run by openroad from the project root (scripts/hold_census.py).

@@ -1,7 +1,7 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
 # hold_margin_trial.sh
-# The repair and global-route stages again with another hold margin, for the hold-buffer record
+# Repair and global route at another hold margin
 # ----------------------------------------------------------------------------
 
 # Usage, from the project root: sh scripts/hold_margin_trial.sh BUILD MARGIN TRIAL [THREADS]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # hold_skew.tcl
-# Hold endpoints under the repair margin, with their clock skew
+# Hold endpoints under the repair margin, with skew
 # ----------------------------------------------------------------------------
 
 # Run by openroad from the project root on HS_DB (the repair stage's input), timed as that stage
