@@ -18,6 +18,19 @@ read_spef $handoff/cqi_engine.spef
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
+# With SE held at 1 by scan_en, OpenSTA keeps only the falling-edge arc of each clock gate: the
+# conditional arc, whose condition is then always true, disables the unconditional one that
+# carries the rising edge. Every register behind a gate would then have no clock in the shift
+# constraints, although the gate passes the clock while SE is 1. The gates' test enable is
+# therefore declared don't-care, which keeps that arc. It is declared before the SDC is read, so
+# that the sign-off helper's mean clock arrival, to which each port budget refers, counts every
+# register that the mode clocks (12,175 clock pins, not the 125 of ungated registers). Each SE
+# pin then stands as an unconstrained endpoint, since scan_en is constant.
+if {$mode eq "shift"} {
+    set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] \
+        -filter "lib_pin_name == SE"]
+}
+
 # The committed SDC counts each port budget from a register clock pin at the mean clock arrival,
 # found by the sign-off helper on this tree. write_sdc keeps that pin as the -reference_pin of each
 # port delay, so the written file needs neither the helper nor its procedures, and the budgets
@@ -26,15 +39,6 @@ read_spef $handoff/cqi_engine.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-
-# With SE held at 1 by scan_en, OpenSTA keeps only the falling-edge arc of each clock gate, so a
-# chip reading the shift constraints would leave every gated register and the report outputs
-# untimed. The gates' test enable is declared don't-care in the written file, which keeps their
-# clock arc. Each SE pin then stands as an unconstrained endpoint, since scan_en is constant.
-if {$mode eq "shift"} {
-    set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] \
-        -filter "lib_pin_name == SE"]
-}
 
 set written $build/handoff_$mode.sdc
 write_sdc -no_timestamp -digits 4 $written

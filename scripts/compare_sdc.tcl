@@ -29,17 +29,17 @@ read_spef $::env(COMPARE_SPEF)
 # The committed SDC finds its reference pins on the built tree through the sign-off helper. A
 # written SDC must stand alone, so it is read as given, and the helper must not appear after it.
 if {$sdc eq "committed"} {
-    set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
-
-    # The hand-off shift constraints declare the clock gates' test enable don't-care, so that a
-    # chip times the gated registers (flow/handoff_sdc.tcl). That is their one intended
-    # difference from the committed file, and it is made here too.
+    # The hand-off shift constraints declare the clock gates' test enable don't-care before the
+    # committed file is read, so that a chip times the gated registers and the port budgets refer
+    # to the mean of every register that the mode clocks (flow/handoff_sdc.tcl). That is their one
+    # intended difference from the committed file, and it is made here too.
     if {$mode eq "shift"} {
         set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] \
             -filter "lib_pin_name == SE"]
     }
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
     foreach chosen [lsort [array names ::clock_arrival::chosen]] {
         puts "reference [string map {, " "} $chosen]"
     }
