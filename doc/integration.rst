@@ -364,8 +364,8 @@ cqi_engine.spef                Extracted parasitics. The kit has one    None of 
                                set of extraction rules for all corners  are written from it
 cqi_engine_func.sdc,           Standalone constraints of each mode,     Read by the block session of
 cqi_engine_shift.sdc           with the port budgets as numbers and     scripts/try_liberty.py. Compared
-                               the units stated (ps, fF)                with the project's constraints in
-                                                                        views1 (release 1.0) only
+                               the units stated (ps, fF)                with the project's constraints by
+                                                                        ``make sdc-compare`` (run shift1)
 ============================== ======================================== ====================================
 
 In release3 the LEF check passed with no miss. It found the die, the supply pins and every
@@ -487,16 +487,45 @@ combinational arc. flow/timing_model.tcl stops with an error if such a path appe
 an input to registers of the other clock are bounded inside the block by set_max_delay and have
 no arc. The models hold no power, noise or current-source data.
 
-In the ``shift`` mode the clock gates are held open by ``scan_en`` through their SE inputs. With
-SE held at 1, OpenSTA keeps only the falling-edge arc of each ICGx1 gate (the gate's conditional
-arc, whose condition is then always true, disables the unconditional one), so every register
-behind a gate, the report outputs among them, would have no clock. In the block's own STA on the
-committed shift constraints (run views2), ``report_checks -to rpt_valid`` answers ``No paths
-found.``, and only 697 of 12,753 register clock pins see their active edge. The sign-off command
-times these registers itself. The handed-off shift constraints declare the gates' SE pins
-don't-care (set_logic_dc), which keeps the unconditional arc, so the gated registers and the
-report outputs are timed there and in the shift models. Each SE pin then stands as an
-unconstrained endpoint, because ``scan_en`` is constant in the mode.
+In the ``shift`` mode the clock gates are held open by ``scan_en`` through their SE inputs, so
+every register is clocked. With SE held at 1, OpenSTA keeps only the falling-edge arc of each
+ICGx1 gate (the gate's conditional arc, whose condition is then always true, disables the
+unconditional one that carries the rising edge), so every register behind a gate, the report
+outputs among them, would have no clock. In the block's own STA on the committed shift
+constraints, ``scan_out[3]`` has no hold path, and only 125 of the 12,175 ``clk`` register clock
+pins see their active edge (run shift1). The sign-off command times these registers itself: its
+shift report shows the rising edge through ``u_cg_factor.u_icg`` and refers the port budgets to a
+register behind a gate (run shift1).
+
+The handed-off shift constraints declare the gates' SE pins don't-care (set_logic_dc) before the
+committed file is read. This keeps the unconditional arc, so the gated registers and the report
+outputs are timed there and in the shift models, and each port budget refers to the register
+nearest the mean arrival of every register that the mode clocks, as in sign-off. Each SE pin then
+stands as an unconstrained endpoint, because ``scan_en`` is constant in the mode, and OpenSTA
+warns once a pin (STA-1521) that the propagated value differs from the don't-care.
+
+Release 1.2's shift file declared the don't-care only after the committed file was read. Its
+``clk`` budgets therefore counted from ``pass_busy``, a register 39 ps after the mean at FF, and
+the outputs' hold requirements rose by as much. The block's STA then showed hold misses at four
+``scan_out`` ports, down to -7.2 ps at ``scan_out[3]``, that the circuit does not have. A chip that
+took release 1.2's shift SDC should replace it. The shift-mode hold of the final views by path
+group is given below, for the hand-off constraints of release 1.2 and of release 1.3 and for the
+sign-off command, on the same database and parasitics (run shift1).
+
+================ ======= ================= ================= =================
+Path group       Corner  Release 1.2 (ps)  Release 1.3 (ps)  Sign-off (ps)
+================ ======= ================= ================= =================
+``clk``          FF      -7.2              +2.7              +2.7
+``ctl_clk``      FF      +14.8             +14.8             +14.8
+``clk``          SS      +12.7             +12.7             +12.7
+``ctl_clk``      SS      +39.6             +39.6             +39.6
+================ ======= ================= ================= =================
+
+The block's hold repair runs with ``scan_en`` left free and the func budgets on the scan ports,
+which count from the same mean with the same minimum output delay of 0. It therefore saw
+``scan_out[3]`` with +32.7 ps of hold at FF and had nothing to repair. A later base build could
+also read the shift port budgets into the repair stage, with the don't-care declared first, so
+that each mode's budgets are repaired. On this database that adds no repair.
 
 11. Estimates
 =============

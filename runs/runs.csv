@@ -89,3 +89,5 @@ eco11,bddb68d,revision 2 ECO trial on release3's final database,23.9,,,,0,,,217 
 sdc1,draft,scripts/compare_sdc.py on release 1.1's views (release3) before the committed side took the shift don't-care,,,,,,,,SDC COMPARE FAIL: func SS clk interfaces up to 2.7 ps over the 2 ps tolerance; shift mode without the don't-care on the committed side untimed gated registers (hand-off hold -5.07 ps at scan_out[3] FF); a copy with one budget moved 10 ps fails
 release4,d81ba6d,release 1.2: base rebuilt and revision 2 ECO (make final eco1 signoff-base signoff-eco1 handoff handoff-check sdc-compare eco1-sram-lead; --release on both),23.8,0,2.7,,0,102901,,base SIGNOFF PASS 29 (release run); ECO SIGNOFF PASS 30 (release run; the first ECO release run lost coverage to a remade copy) with frozen 7 of 7 and goals 6 of 6; 225 added 114 removed 0 moved 588 nets rerouted; ECO stage 26.2 min at 33.1 GB; Liberty 580 arcs x4 pass; LEF pass and equal to release3's; SDC compare pass; base hold +5.4 ps
 ci10,d81ba6d,CI from a clean clone (global placement; base and ECO groups),,,,,,,,.ci/run with an empty HOME and PATH /usr/local/bin:/usr/bin:/bin: status 0 in 22.9 min (NUM_CORES 4; a 4-job sign-off run shared the machine); base bench 16 of 16 mutants 2 of 2; ECO model test reset check bench 16 of 16 coverage mutants 2 of 2; check_floorplan pass; early run 4 passed
+hold1,ff2cdd5,hold buffers by endpoint kind; repair rebuilt for 1.0 (36db37d) and release2 (7aa9b5f); repair and global route at 8 ps margin,,,,,,,,repair 4571 / 4532 / 5593 hold buffers (1.0 / release2 / 1.1); final database 5853 (2044 SI 4037 D 0 SRAM 0 port) 426.7 um2 0.49 uW TT; rise in u_gram D (155 to 880) behind 131 ps of skew; 8 ps margin: 3839 + 236 buffers (1778 fewer) global route hold +6.7 setup +5.2
+shift1,c75857c,shift-mode hold at the hand-off on release 1.2's ECO database rebuilt (sign-off reports; hand-off SDC of 1.2; committed SDC with SE don't-care after and before reading; SE held),,,2.7,,,,,hand-off 1.2: clk -7.215 ps at scan_out[3] FF (reference pass_busy 39 ps after the mean of all registers); all four misses scan_out ports on the reference pin; sign-off times gated registers (reference u_mapper.wb_reg[0][30]); fixed views: clk +2.749 FF +12.666 SS equal to sign-off; no ECO built

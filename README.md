@@ -56,7 +56,7 @@ scripts/layout_picture.py from release4's ECO database.
 | Signal pins at the stated place (floorplan check against the pin table) | every pin | pass, 296 pins, base and ECO; the ECO's pin table equals doc/pin_table.rst; fails on a copy with two pins swapped | release4, pins1 |
 | Liberty models against the block's STA, every signal port, func and shift, SS and FF | no arc optimistic by over 2 ps | none optimistic in func and shift at SS and FF (580 arcs each), on the ECO's views; fails on a copy with one arc edited | release4, views2 |
 | Abstract LEF against the GDS and the port map: outline, supply pins, every signal pin's edge and layer, scan pairs within 4 um of their strip centre | every pin | pass, 0 misses (296 signal ports), and the ECO's LEF equals release 1.1's; the floorplan stops on a pair over 4 um | release4 |
-| Hand-off SDC against the committed constraints, every port and path group, func and shift, SS and FF | within 2 ps | pass, 0 misses on the ECO's views (release 1.1's views: 2.7 ps at func SS); fails on a copy with one port budget moved by 10 ps | release4 |
+| Hand-off SDC against the committed constraints, every port and path group, func and shift, SS and FF | within 2 ps | pass, 0 misses on the ECO's views (release 1.1's views: 2.7 ps at func SS); fails on a copy with one port budget moved by 10 ps. With SE declared don't-care before reading (main, not yet released): pass on the rewritten views, and fails on release 1.2's shift SDC with 851 misses (clk budgets 39.9 ps late at FF) | release4, shift1 |
 | SRAM clock lead over the driving registers, FF (design review, finding 5) | about 60 ps | 66.9 to 92.9 ps; SRAM input hold +35.3 ps at worst | release4 (ECO's views) |
 
 Figures that rest on the SRAM macros use their typical-only Liberty and are estimates.
@@ -90,12 +90,16 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   (flow/eco_route.tcl). On release3's final database five listed buffers raised their
   endpoints' hold by 11 to 19 ps with 0 markers (eco10). Its output has no sign-off
   configuration of its own; the revision 2 ECO's configuration is the model for one.
-- Shift-mode hold of the gated registers: with SE held at 1, OpenSTA keeps only the
-  falling-edge arc of each clock gate, so sign-off's shift mode leaves the gated registers and
-  the report outputs untimed. The hand-off shift SDC declares SE don't-care and times them. With
-  that done on both sides, the clk group's worst hold in shift mode at FF is -7.2 ps on the ECO's
-  views (release4, `make sdc-compare`) and was -5.07 ps at scan_out[3] on release 1.1's views.
-  The committed shift constraints do not yet time these paths, so sign-off does not judge them.
+- Shift-mode hold in the hand-off views, closed on main, not yet in a release: release 1.2's
+  shift SDC referred the clk port budgets to a register 39 ps after the mean clock arrival at FF,
+  because it was written with SE held at 1, where OpenSTA passes no rising edge through a clock
+  gate and the sign-off helper's mean counted only the 125 ungated registers. Its four
+  `scan_out` hold misses, down to -7.2 ps at `scan_out[3]`, are artefacts of that reference, not
+  misses of the circuit: the sign-off command times the gated registers in shift mode itself and
+  refers the budgets to the mean of all 12,175, where `scan_out[3]` has +32.7 ps (runs/shift1.rst).
+  flow/handoff_sdc.tcl now declares SE don't-care before it reads the committed file; the
+  rewritten views show +2.7 ps in shift at FF, equal to sign-off's. Release 1.2's shift SDC
+  should be replaced by release 1.3's.
 - The first `make sdc-compare`, on release 1.1's views, missed the 2 ps tolerance in func mode
   at SS by up to 2.7 ps on the clk interfaces: the hand-off file refers the port budgets to a
   register chosen at all three corners, the committed file's helper to the one nearest the mean
@@ -105,15 +109,35 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
   stage reports no per-path cause.
 - CI runs the ECO's bench groups on its patched copy but not its layout, which starts from a
   routed database.
-- `make eco1-source` deletes and copies the patched copy, and every ECO check remakes it, so two
-  ECO targets or sign-off runs side by side can read a half-made copy (release4's first ECO
-  `--release` run lost coverage this way). Run them one after another.
+- `make eco1-source` now makes the patched copy once for each content and never deletes it under
+  a reader (scripts/eco_source.sh), so ECO targets may run side by side (closed on main).
 - Synthesis: yosys-abc stops with status 134 on the top module, in its own `&verify` after the
   mapping was written, on the box logic that Yosys hands it (runs/abc1.rst). The netlist is ABC's
   complete result, and setting `abc9.verify` to 0 gives a byte-identical netlist; the flow keeps
   the stock setting. ABC's 17,240 "arrival times of the box are not up to date" messages in the
   `&if -g` steps were not followed up.
 - `test_mode` is read by no cell; it is listed under [[allow]] with its reason.
+
+## Release 1.3 (in progress)
+
+Release 1.3 corrects the hand-off shift constraints. It changes no RTL, flow stage or database of
+releases 1.1 and 1.2. What has landed on main:
+
+- the diagnosis of the shift-mode hold at the hand-off (runs/shift1.rst): every miss rested on
+  the choice of reference pin, none on a clock arc that a gate cannot pass while SE is 1, so the
+  timing ECO was not needed and no `cqi_engine_eco2` configuration exists;
+  signoff/cqi_engine_eco2.limits.toml is in the locked limits for that ECO and is not used;
+- flow/handoff_sdc.tcl and scripts/compare_sdc.tcl with SE declared don't-care before the
+  committed shift constraints are read;
+- scripts/eco_source.sh, so that ECO targets can run side by side (`make eco1-bench` and `make
+  eco1-reset-check` side by side both passed, runs/shift1.rst);
+- the hold-buffer record (runs/hold1.rst): 5,593 repair and 260 global-route hold buffers,
+  by endpoint kind, and the rise over release 1.0 traced to the clock tree of this placement;
+  the repair's 15 ps margin accounts for 1,778 of them against 8 ps.
+
+Release 1.3's own run (release5: a clean checkout at one commit, `make signoff`, the views and
+their checks, and `--release` on both configurations) has not been made, so release 1.2 remains
+the signed-off release.
 
 ## Release 1.2
 
