@@ -10,8 +10,8 @@ at eight threads, then ``make eco1``), and the parasitics are those of its sign-
 (``make signoff-eco1``, build/signoff_eco1/parasitics). The release 1.1 figures come from the
 base final database of the same build, on the hand-off extraction of flow/handoff.tcl.
 
-1. Three sources
-================
+1. Sources
+==========
 
 scripts/shift_hold.py times the shift mode in one openroad session a corner for each source, and
 lists the 20 worst hold endpoints at FF and the 5 worst at SS with the clock gates on each clock
@@ -35,13 +35,14 @@ source, to the picosecond::
     0.0059 slack (MET)   ingress_drop_count[2] -> done_drop_count[2]
     0.0067 slack (MET)   num_tones[1] -> u_pass.num_th[3]
 
-The first four launch behind a unit clock gate, whose rising edge the report shows passing::
+All five launch behind a clock gate, the first four behind a unit gate whose rising edge the
+report shows passing::
 
      3    8.9822    0.0596    0.0341    0.0956 ^ u_cg_factor.u_icg/GCLK (ICGx1_ASAP7_75t_R)
 
 so the sign-off command times the gated registers in shift mode. Its port budgets refer to
-``u_mapper.wb_reg[0][30]`` at FF and ``u_quant.prd_sum1[3][15]`` at SS (effective.sdc), both
-registers behind clock gates.
+``u_mapper.wb_reg[0][30]`` at FF and ``u_quant.prd_sum1[3][15]`` at SS (effective.sdc), the same
+registers that the dc source picks, whose mean counts all 12,175 clk register clock pins.
 
 2. The paths
 ============

@@ -137,7 +137,20 @@ releases 1.1 and 1.2. What has landed on main:
 
 Release 1.3's own run (release5: a clean checkout at one commit, `make signoff`, the views and
 their checks, and `--release` on both configurations) has not been made, so release 1.2 remains
-the signed-off release.
+the signed-off release. With no timing ECO, `make signoff` still builds and judges the base and
+revision 2. The order planned for release5, from this session's stage times (base to GDS 2 h 0 min
+at eight threads, ECO stage and views 38 min at 32 GB, ECO sign-off command 18 min and its own
+checks 10 min, hand-off views 30 min at four threads), is:
+
+| Step | Runs | Beside it |
+|---|---|---|
+| 1 | `make final NUM_CORES=8` | `make eco1-synth NUM_CORES=8` (12 min) |
+| 2 | `make eco1 NUM_CORES=8`, alone (32 GB) | nothing heavy |
+| 3 | `make signoff NUM_CORES=8` (both stages kept; base then ECO sign-off and own checks, about 60 min) | `make handoff NUM_CORES=4` |
+| 4 | `make handoff-check`, `make sdc-compare`, `make eco1-sram-lead` | |
+| 5 | `signoff run ... --release` on both configurations, side by side | |
+
+That is about 4 h 20 min, which leaves an hour and a half of a six-hour landing window.
 
 ## Release 1.2
 
