@@ -19,7 +19,8 @@ passed, frozen 7 of 7, goals 6 of 6). Every project check passed on both, two of
 fixes to the checks themselves (runs/release4.rst, section 3). The hand-off rule wrote the views
 from the ECO's database, `make handoff-check` passed, and `signoff run --release`
 gave SIGNOFF PASS on both (29 passed for the base, 30 for the ECO, each with lock 2 of 2 and
-record 20 of 20) with signoff/pending empty. Commits after d81ba6d hold records and documents.
+record 20 of 20) with signoff/pending empty. Commits after d81ba6d hold records, documents and
+release 1.3's changes so far (section Release 1.3), which no release run has built yet.
 The locked limits gained the ECO's file, signoff/cqi_engine_eco1.limits.toml, with this release. Release 1.1 (commit 3a13774, run release3) is the ECO's start and the previous
 signed-off release; release 1.0 is commit 36db37d.
 
