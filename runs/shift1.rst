@@ -93,7 +93,14 @@ the clock's registers, chosen by the sign-off helper while the SDC is read. Rele
 flow/handoff_sdc.tcl read constraints/shift.sdc with SE held at 1 and declared SE don't-care only
 afterwards. With SE at 1, OpenSTA disables each gate's unconditional arc (the conditional fall arc
 whose condition is then always true takes its place), so the helper saw a rising edge at only the
-ungated registers. The sessions' own counts of register clock pins with an active edge show it::
+ungated registers. OpenSTA's ``report_disabled_edges`` on the committed shift constraints names
+both arcs of each gate that are not the always-true conditional fall arc, the unconditional one
+first::
+
+    _075293_ CLK GCLK constant SE=1
+    _075293_ CLK GCLK when: !ENA*!SE constant SE=1
+
+The sessions' own counts of register clock pins with an active edge show the effect::
 
     mean clock arrival (held) clk: 318.431 ps over 125 register clock pins
     mean clock arrival (dc) clk: 279.499 ps over 12175 register clock pins
