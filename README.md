@@ -104,7 +104,8 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
 - The first `make sdc-compare`, on release 1.1's views, missed the 2 ps tolerance in func mode
   at SS by up to 2.7 ps on the clk interfaces: the hand-off file refers the port budgets to a
   register chosen at all three corners, the committed file's helper to the one nearest the mean
-  at the corner in hand. On the ECO's views it passed with 0 misses.
+  at the corner in hand. On the ECO's views it passed with 0 misses, but in shift mode it then
+  compared two equally late references (runs/shift1.rst).
 - The ECO's hold at FF is +2.7 ps against the base's +5.4 ps on the same scan path
   (u_refine to u_abort_rx.toggle_last/SI); the router rewired 126 untouched neighbours, and the
   stage reports no per-path cause.
@@ -135,6 +136,11 @@ releases 1.1 and 1.2. What has landed on main:
 - the hold-buffer record (runs/hold1.rst): 5,593 repair and 260 global-route hold buffers,
   by endpoint kind, and the rise over release 1.0 traced to the clock tree of this placement;
   the repair's 15 ps margin accounts for 1,778 of them against 8 ps.
+
+On this session's rebuild of releases 1.1 and 1.2 (run dev5, runs/runs.csv), both configurations
+gave SIGNOFF PASS (ECO 30, base 29 with lock 2 of 2 and record 20 of 20), every own check passed
+on both databases, and the rewritten views passed `make handoff-check` and `make sdc-compare`.
+This is not a release run: the build was made step by step while the changes landed.
 
 Release 1.3's own run (release5: a clean checkout at one commit, `make signoff`, the views and
 their checks, and `--release` on both configurations) has not been made, so release 1.2 remains
