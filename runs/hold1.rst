@@ -54,7 +54,7 @@ delay cells are barred by DONT_USE_CELLS.
 
 scripts/hold_skew.tcl lists, on each repair stage's input (``scan.odb``), the endpoints whose hold
 slack at FF is under the repair margin of 15 ps, with the clock skew of the worst path. Their
-total shortfall below 15 ps tracks the buffer count at about one buffer for 7 ps.
+total shortfall below 15 ps tracks the buffer count at one buffer for 6.5 to 7.3 ps.
 
 =================================== ============ ============ ============
 Before repair, FF                   1.0          release2     1.1 and 1.2
@@ -83,8 +83,10 @@ the free ``gram_clk_regs`` branch at 380.9 ps, after four balancing buffers and 
       0.1  380.9 ^ u_gram.lanes[1].u_lane.x[2][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
             -51.2   slack (VIOLATED)
 
-The paths that need buffers are those whose capture clock arrives 85 to 160 ps after the launch
-clock, between gated branches and the free register branch of a unit. Which branches end up that
+The paths that need buffers are those whose capture clock arrives well after the launch clock:
+by 76 to 157 ps on average for each unit's register endpoints (318 ps for u_ingress's D pins,
+whose paths start at input ports), between gated branches and the free register branch of a
+unit. Which branches end up that
 far apart depends on the placement of each build, since the tree is built anew on it: u_mapper's D
 pins needed 1,236 ps in release 1.0 and nothing since, u_gram's 38 ps in release2 and 5,043 ps
 now. The rise is a property of this placement's tree, not of a flow change, and the next build
