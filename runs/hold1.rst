@@ -88,8 +88,8 @@ by 76 to 157 ps on average for each unit's register endpoints, and by 318 ps for
 pins, among them the channel input registers ``tail_data`` and ``tail_user``. Which branches end
 up that far apart depends on the placement of each build, since the tree is built anew on it:
 u_mapper's D pins needed 1,236 ps in release 1.0 and nothing since, u_gram's 38 ps in release2
-and 5,043 ps now. The rise is a property of this placement's tree, not of a flow change, and the next build
-that moves cells may lower or raise it again.
+and 5,043 ps now. The rise is a property of this placement's tree, not of a flow change, and the
+next build that moves cells may lower or raise it again.
 
 4. The repair margin
 ====================
