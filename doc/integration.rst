@@ -510,7 +510,8 @@ the outputs' hold requirements rose by as much. The block's STA then showed hold
 ``scan_out`` ports, down to -7.2 ps at ``scan_out[3]``, that the circuit does not have. A chip that
 took release 1.2's shift SDC should replace it. The shift-mode hold of the final views by path
 group is given below, for the hand-off constraints of release 1.2 and of release 1.3 and for the
-sign-off command, on the same database and parasitics (run shift1).
+sign-off command, on the same database and parasitics (run shift1; release 1.3's run release5 gave
+the same figures).
 
 ================ ======= ================= ================= =================
 Path group       Corner  Release 1.2 (ps)  Release 1.3 (ps)  Sign-off (ps)
@@ -561,8 +562,10 @@ outline and clock tree of release 1.1 are kept, and the outline of section 1 and
 section 2 apply to revision 2 unchanged. Every other figure in these notes names the run that
 measured it.
 
-The table below gives the size of the change in run release4, as the sign-off command's frozen
-check counts it against release 1.1's final database.
+The table below gives the size of the change in runs release4 and release5, which agree, as the
+sign-off command's frozen check counts it against release 1.1's final database. The rerouted
+changed nets cost the ECO 2.7 ps of hold at FF: one of them runs beside the root net of the
+register clock tree and adds 1.9 fF to it (run release5).
 
 ===================== ======== ==========================================================
 Figure                Value    Note
