@@ -99,6 +99,8 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
 - The repair stage's 15 ps hold margin accounts for 1,778 of the final database's 5,853 hold
   buffers against the specification's 8 ps, and the repair stage times the scan ports with the
   func budgets (runs/hold1.rst, integration notes). Release 1.3 leaves the base flow as it was.
+- The sign-off command's shift reports hold five paths a path group, so the 20-path list at FF
+  in runs/shift1.rst comes from the hand-off and committed constraints in the block's own STA.
 - CI runs the ECO's bench groups on its patched copy but not its layout, which starts from a
   routed database.
 - Synthesis: yosys-abc stops with status 134 on the top module, in its own `&verify` after the
