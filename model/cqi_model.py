@@ -146,6 +146,8 @@ class PassSetup:
     def valid(self):
         if self.num_tones < 1 or not 1 <= self.num_hyp <= MAX_HYP or self.sb_size < 1:
             return False
+        if self.sigma2 == 0:
+            return False
         if MAX_SUBBANDS * self.sb_size < self.num_tones:
             return False
         return all(self.hypotheses[h].n1 <= self.hypotheses[h].rank for h in range(self.num_hyp))

@@ -179,7 +179,7 @@ module pass_ctrl (
 
     // Both registers settle one cycle after the capture, before CHECK
     always_ff @(posedge clk) begin
-        fields_valid <= (num_tones != '0) & (num_hyp != '0) & (num_hyp <= 4'd12) & (sb_size != '0) & layers_valid;
+        fields_valid <= (num_tones != '0) & (num_hyp != '0) & (num_hyp <= 4'd12) & (sb_size != '0) & (sigma2 != '0) & layers_valid;
         num_th       <= 13'(num_tones) * 13'(num_hyp);
     end
 

@@ -59,7 +59,7 @@ module reg_port
     localparam logic [7:0]  ADDR_THRESH     = 8'h08;
     localparam logic [7:0]  ADDR_HYP_CFG    = 8'h10;
 
-    localparam logic [31:0] ID_VALUE        = 32'h4351_4901;
+    localparam logic [31:0] ID_VALUE        = 32'h4351_4902;
     localparam logic [8:0]  NUM_TONES_RESET = 9'd273;
     localparam logic [3:0]  NUM_HYP_RESET   = 4'd12;
     localparam logic [4:0]  SB_SIZE_RESET   = 5'd15;

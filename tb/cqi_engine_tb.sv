@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// The patched copy is read from its own folder
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module cqi_engine_tb;
 
   // ==========================================================================
@@ -35,7 +40,7 @@ module cqi_engine_tb;
   localparam int TAG_ERR       = 5;
   localparam int SETUP_ERR     = 6;
 
-  localparam logic [31:0] ID_VALUE    = 32'h4351_4901;
+  localparam logic [31:0] ID_VALUE    = 32'h4351_4902;
   localparam logic [31:0] STICKY      = 32'h0000_007C;
   localparam logic [31:0] IRQ_DEFAULT = 32'h0000_0074;
 
@@ -165,7 +170,7 @@ module cqi_engine_tb;
 
   task automatic load(input int slot, input string name);
     for (int i = 0; i < SLOT_LINES; i++) case_mem[slot * SLOT_LINES + i] = 'x;
-    $readmemh({"tests/cases/", name, ".hex"}, case_mem, slot * SLOT_LINES);
+    $readmemh({`CASE_DIR, name, ".hex"}, case_mem, slot * SLOT_LINES);
     case_name[slot] = name;
     if ($isunknown(case_mem[slot * SLOT_LINES])) fail({"cannot read case ", name});
   endtask
@@ -1304,10 +1309,11 @@ module cqi_engine_tb;
     run_pass(B, 0, 0);
   endtask
 
-  // Ranks, codeword splits and invalid setups
+  // Ranks, codeword splits and invalid setups. The last is bad_sigma0 with its SIGMA2 of 1
+  // overwritten by 0, and it then runs as written.
   task automatic test_ranks();
     logic [31:0] value;
-    string       bad [6] = '{"bad_n1", "bad_hyp0", "bad_hyp13", "bad_tones0", "bad_sb0", "bad_nsb"};
+    string       bad [7] = '{"bad_n1", "bad_hyp0", "bad_hyp13", "bad_tones0", "bad_sb0", "bad_nsb", "bad_sigma0"};
     load(A, "ranks");
     load(B, "finding1");
     load(D, "ignored_hyp");
@@ -1324,6 +1330,7 @@ module cqi_engine_tb;
     foreach (bad[i]) begin
       load(C, bad[i]);
       program_setup(C);
+      if (bad[i] == "bad_sigma0") reg_write(ADDR_SIGMA2, 32'h0);
       start_pass();
       fork
         feed(D, 0, 1, 0);
@@ -1337,6 +1344,7 @@ module cqi_engine_tb;
       if (!reg_irq) fail({bad[i], " reg_irq low with SETUP_ERR enabled"});
       clear_status();
     end
+    run_pass(C, 0, 0);
     run_pass(D, 0, 0);
   endtask
 

@@ -475,6 +475,7 @@ def build_all():
     build_high_tag(reports)
     build_probes(reports)
     build_round_zero(reports)
+    build_sigma0(reports)
     return reports
 
 
@@ -941,6 +942,22 @@ def build_high_tag(reports):
     reports["high_tag"] = write_case("high_tag", setup, beats, note="tag bits [15:13] at the expected index")
     stored, void, frame_err, tag_err, _ = ingress(setup, beats)
     assert tag_err and not frame_err and not void
+
+
+def build_sigma0(reports):
+    """Setup that the bench first starts with SIGMA2 0, which is refused, then as written
+    with SIGMA2 1. The channels are small, so that the report depends on SIGMA2."""
+    rng = random.Random(20261225)
+    hyps = [random_hypothesis(rng) for _ in range(3)]
+    setup = model.PassSetup(num_tones=6, num_hyp=3, sb_size=2, sigma2=1, hypotheses=hyps)
+    words = random_words(rng, setup.num_th, low=1.0, high=8.0)
+    refused = model.PassSetup(num_tones=6, num_hyp=3, sb_size=2, sigma2=0, hypotheses=hyps)
+    assert setup.valid() and not refused.valid()
+    other = model.PassSetup(num_tones=6, num_hyp=3, sb_size=2, sigma2=2, hypotheses=hyps)
+    report = write_case("bad_sigma0", setup, clean_beats(setup, words),
+                        note="SIGMA2 1, started first with SIGMA2 0 and refused")
+    assert report != model.run_pass(other, words)
+    reports["bad_sigma0"] = report
 
 
 def check_invalid(name, writes):

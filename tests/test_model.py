@@ -157,3 +157,10 @@ def test_reciprocal():
     for pivot in list(range(1, 4096)) + list(range(4096, 1 << 17, 97)):
         exponent, mantissa = model.reciprocal(pivot)
         assert abs(mantissa * pivot / 2.0 ** (10 + exponent) - 1.0) < 2.0 ** -9
+
+
+def test_setup_sigma2():
+    assert model.PassSetup(sigma2=1).valid()
+    assert model.PassSetup(sigma2=(1 << 24) - 1).valid()
+    assert not model.PassSetup(sigma2=0).valid()
+    assert not model.PassSetup(num_tones=1, num_hyp=1, sb_size=1, sigma2=0).valid()
