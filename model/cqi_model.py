@@ -432,7 +432,7 @@ def run_pass(setup, words, void=frozenset(), sequence=0):
         two = hyp.n2 > 0
         cqi1 = quantize(wideband[h][0], setup.num_tones * hyp.n1, thresholds)
         cqi2 = quantize(wideband[h][1], setup.num_tones * hyp.n2, thresholds) if two else 0
-        spatial = spatial_code(cqi2 - cqi1) if two else 0
+        spatial = spatial_code(cqi1 - cqi2) if two else 0
         report.append(cqi1 | cqi2 << 4 | spatial << 8 | int(two) << 11 | h << 12
                       | (hyp.rank - 1) << 16 | (hyp.n1 - 1) << 18)
         vector = 0

@@ -85,7 +85,8 @@ module cqi_engine #(
     logic         setup_err_toggle;
     logic         aborted_toggle;
     logic [11:0]  done_drop_count;
-    logic [7:0]   pass_count;
+    logic [7:0]   done_pass_count;
+    logic [7:0]   pass_seq;
 
     logic         pass_start;
     logic         pass_run;
@@ -135,7 +136,7 @@ module cqi_engine #(
         .setup_err_toggle (setup_err_toggle),
         .aborted_toggle   (aborted_toggle),
         .done_drop_count  (done_drop_count),
-        .done_pass_count  (pass_count)
+        .done_pass_count  (done_pass_count)
     );
 
     pass_ctrl u_pass (
@@ -159,7 +160,7 @@ module cqi_engine #(
         .setup_err_toggle   (setup_err_toggle),
         .aborted_toggle     (aborted_toggle),
         .done_drop_count    (done_drop_count),
-        .pass_count         (pass_count),
+        .done_pass_count    (done_pass_count),
         .ingress_done       (ingress_done),
         .ingress_drop_count (ingress_drop_count),
         .frame_err          (frame_err),
@@ -171,6 +172,7 @@ module cqi_engine #(
         .pass_run           (pass_run),
         .quant_start        (quant_start),
         .flush              (flush),
+        .pass_seq           (pass_seq),
         .num_tones          (num_tones),
         .num_hyp            (num_hyp),
         .sb_size            (sb_size),
@@ -479,7 +481,7 @@ module cqi_engine #(
         .cfg_sb_size   (sb_size),
         .cfg_thresh    (thresh),
         .cfg_hyp       (hyp_cfg),
-        .pass_seq      (pass_count),
+        .pass_seq      (pass_seq),
         .drop_count    (drop_count),
         .wb_sum        (wb_sum),
         .store_rd      (quant_rd),

@@ -419,9 +419,9 @@ module cqi_quantizer (
         return diff[1:0];
     endfunction
 
-    function automatic logic [2:0] spatial_code(input logic [3:0] second, input logic [3:0] first);
+    function automatic logic [2:0] spatial_code(input logic [3:0] first, input logic [3:0] second);
         logic [4:0] diff;
-        diff = {1'b0, second} - {1'b0, first};
+        diff = {1'b0, first} - {1'b0, second};
         if (~diff[4] & (diff[3:0] >= 4'd3)) begin
             return 3'd3;
         end else if (diff[4] & (diff[3:0] <= 4'd12)) begin
@@ -453,7 +453,7 @@ module cqi_quantizer (
             if (res_item.wideband) begin
                 col_cqi1    <= res_cqi1;
                 col_cqi2    <= res_cqi2;
-                col_spatial <= res_item.two ? spatial_code(res_cqi2, res_cqi1) : 3'd0;
+                col_spatial <= res_item.two ? spatial_code(res_cqi1, res_cqi2) : 3'd0;
                 col_diff    <= '0;
             end else begin
                 col_diff    <= next_diff;

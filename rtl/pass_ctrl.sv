@@ -28,7 +28,7 @@ module pass_ctrl (
     output logic         setup_err_toggle,
     output logic         aborted_toggle,
     output logic [11:0]  done_drop_count,
-    output logic [7:0]   pass_count,
+    output logic [7:0]   done_pass_count,
 
     // Unit events
     input  logic         ingress_done,
@@ -44,6 +44,7 @@ module pass_ctrl (
     output logic         pass_run,
     output logic         quant_start,
     output logic         flush,
+    output logic [7:0]   pass_seq,
 
     // Captured setup
     output logic [8:0]   num_tones,
@@ -190,8 +191,11 @@ module pass_ctrl (
     // ------------------------------------------------------------------------
 
     logic abort_now;
+    logic quant_started;
 
-    assign abort_now = abort_event & (state != IDLE);
+    // Once the quantizer has started, the report is sent whole and the pass
+    // completes, so an ABORT that arrives later is ignored
+    assign abort_now = abort_event & (state != IDLE) & ~quant_started;
 
     always_comb begin
         next_state = state;
@@ -252,7 +256,6 @@ module pass_ctrl (
     // ------------------------------------------------------------------------
 
     logic [12:0] retired_count;
-    logic        quant_started;
     logic        counting;
     logic        pass_done;
 
@@ -286,13 +289,20 @@ module pass_ctrl (
     // Saturated at 4095, since up to 6132 TH can be dropped
     assign drop_count = ingress_drop_count[12] ? 12'hFFF : ingress_drop_count[11:0];
 
-    // Held until the next pass end, for the control side to sample
     always_ff @(posedge clk) begin
         if (rst) begin
-            pass_count      <= '0;
-            done_drop_count <= '0;
+            pass_seq <= '0;
         end else if (pass_done) begin
-            pass_count      <= pass_count + 1'b1;
+            pass_seq <= pass_seq + 1'b1;
+        end
+    end
+
+    // Held from one pass end to the next for the control side, which loads
+    // them on the done event. No reset clears them, because that load can
+    // fall inside a compute reset.
+    always_ff @(posedge clk) begin
+        if (pass_done) begin
+            done_pass_count <= pass_seq + 1'b1;
             done_drop_count <= drop_count;
         end
     end
@@ -308,56 +318,65 @@ module pass_ctrl (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            done_pulse      <= 1'b0;
             captured_pulse  <= 1'b0;
             setup_err_pulse <= 1'b0;
-            aborted_pulse   <= 1'b0;
         end else begin
-            done_pulse      <= pass_done;
             captured_pulse  <= capture;
             setup_err_pulse <= (state == CHECK) & ~setup_valid & ~abort_now;
-            aborted_pulse   <= abort_now;
         end
     end
 
+    // The first cycle of a compute reset still holds the state of its first
+    // edge. A pass whose last word was sent by that edge is done, and any
+    // other pass found running is aborted.
+    always_ff @(posedge clk) begin
+        done_pulse    <= pass_done;
+        aborted_pulse <= abort_now | (rst & (state != IDLE) & ~pass_done);
+    end
+
+    // The toggles are cleared by the control reset alone, so that an event
+    // made just before a compute reset still crosses. The clearing follows
+    // the control reset by a few clk cycles, well inside the three ctl_clk
+    // cycles in which the control side ignores its detectors.
+
     cdc_toggle_tx u_done_tx (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (ctl_hold),
         .event_pulse (done_pulse),
         .toggle      (done_toggle)
     );
 
     cdc_toggle_tx u_captured_tx (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (ctl_hold),
         .event_pulse (captured_pulse),
         .toggle      (captured_toggle)
     );
 
     cdc_toggle_tx u_frame_err_tx (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (ctl_hold),
         .event_pulse (frame_err),
         .toggle      (frame_err_toggle)
     );
 
     cdc_toggle_tx u_tag_err_tx (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (ctl_hold),
         .event_pulse (tag_err),
         .toggle      (tag_err_toggle)
     );
 
     cdc_toggle_tx u_setup_err_tx (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (ctl_hold),
         .event_pulse (setup_err_pulse),
         .toggle      (setup_err_toggle)
     );
 
     cdc_toggle_tx u_aborted_tx (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (ctl_hold),
         .event_pulse (aborted_pulse),
         .toggle      (aborted_toggle)
     );

@@ -59,7 +59,7 @@ module reg_port
     localparam logic [7:0]  ADDR_THRESH     = 8'h08;
     localparam logic [7:0]  ADDR_HYP_CFG    = 8'h10;
 
-    localparam logic [31:0] ID_VALUE        = 32'h4351_4902;
+    localparam logic [31:0] ID_VALUE        = 32'h4351_4903;
     localparam logic [8:0]  NUM_TONES_RESET = 9'd273;
     localparam logic [3:0]  NUM_HYP_RESET   = 4'd12;
     localparam logic [4:0]  SB_SIZE_RESET   = 5'd15;
@@ -73,7 +73,6 @@ module reg_port
     // ------------------------------------------------------------------------
 
     logic pass_hold;
-    logic event_load;
     logic start_ack_sync;
     logic busy_sync;
     logic done_event;
@@ -84,13 +83,11 @@ module reg_port
     logic aborted_event;
 
     cdc_reset_rx u_pass_rst_rx (
-        .clk             (ctl_clk),
+        .clk        (ctl_clk),
         .rst        (ctl_rst),
         .remote_rst (pass_rst),
         .hold       (pass_hold)
     );
-
-    assign event_load = ctl_rst | pass_hold;
 
     sync_2ff u_start_ack_sync (
         .clk (ctl_clk),
@@ -106,42 +103,42 @@ module reg_port
 
     cdc_toggle_rx u_done_rx (
         .clk         (ctl_clk),
-        .load        (event_load),
+        .load        (ctl_rst),
         .toggle_in   (done_toggle),
         .event_pulse (done_event)
     );
 
     cdc_toggle_rx u_captured_rx (
         .clk         (ctl_clk),
-        .load        (event_load),
+        .load        (ctl_rst),
         .toggle_in   (captured_toggle),
         .event_pulse (captured_event)
     );
 
     cdc_toggle_rx u_frame_err_rx (
         .clk         (ctl_clk),
-        .load        (event_load),
+        .load        (ctl_rst),
         .toggle_in   (frame_err_toggle),
         .event_pulse (frame_err_event)
     );
 
     cdc_toggle_rx u_tag_err_rx (
         .clk         (ctl_clk),
-        .load        (event_load),
+        .load        (ctl_rst),
         .toggle_in   (tag_err_toggle),
         .event_pulse (tag_err_event)
     );
 
     cdc_toggle_rx u_setup_err_rx (
         .clk         (ctl_clk),
-        .load        (event_load),
+        .load        (ctl_rst),
         .toggle_in   (setup_err_toggle),
         .event_pulse (setup_err_event)
     );
 
     cdc_toggle_rx u_aborted_rx (
         .clk         (ctl_clk),
-        .load        (event_load),
+        .load        (ctl_rst),
         .toggle_in   (aborted_toggle),
         .event_pulse (aborted_event)
     );
@@ -156,6 +153,7 @@ module reg_port
     logic       is_captured;
     logic       ctrl_write;
     logic       start_write;
+    logic       start_effective;
     logic       start_raise;
     logic       start_taken;
     logic       abort_write;
@@ -163,9 +161,10 @@ module reg_port
     logic       serve;
     logic       write_enable;
     logic       start_pending;
+    logic       ack;
 
     // A request seen while ack is high has already been answered
-    assign access = reg_req & ~reg_ack;
+    assign access = reg_req & ~ack;
 
     assign is_thresh   = reg_addr[7:3] == ADDR_THRESH[7:3];
     assign is_hyp      = (reg_addr[7:4] == ADDR_HYP_CFG[7:4]) & (reg_addr[3:0] < 4'd12);
@@ -174,14 +173,15 @@ module reg_port
     assign ctrl_write  = access & reg_we & (reg_addr == ADDR_CTRL);
     assign start_write = ctrl_write & reg_wdata[0];
 
-    // The START write is answered once compute holds the start, and only
-    // after the previous start's capture has reached this side, so that
-    // the pending flag and the lock never miss a capture
-    assign start_raise  = start_write & ~start_req & ~start_ack_sync;
-    assign start_taken  = start_req & start_ack_sync & ~pass_hold & ~start_pending;
-    assign locked_write = reg_we & is_captured & start_pending;
-    assign serve        = access & ~locked_write & ~(start_write & ~start_taken);
-    assign write_enable = serve & reg_we;
+    // While a start is held, a START and writes to captured registers are
+    // answered at once and ignored. Waiting for the capture instead would
+    // block the ABORT that may be needed to end the running pass.
+    assign start_effective = start_write & ~start_pending;
+    assign start_raise     = start_effective & ~start_req & ~start_ack_sync;
+    assign start_taken     = start_req & start_ack_sync & ~pass_hold;
+    assign locked_write    = reg_we & is_captured & start_pending;
+    assign serve           = access & ~(start_effective & ~start_taken);
+    assign write_enable    = serve & reg_we & ~locked_write;
 
     // ------------------------------------------------------------------------
     // Start handshake and abort request
@@ -190,7 +190,7 @@ module reg_port
     always_ff @(posedge ctl_clk) begin
         if (ctl_rst) begin
             start_req <= 1'b0;
-        end else if (serve & start_write) begin
+        end else if (serve & start_effective) begin
             start_req <= 1'b0;
         end else if (start_raise) begin
             start_req <= 1'b1;
@@ -200,7 +200,7 @@ module reg_port
     // With START and ABORT in one write the abort goes out with the start
     // request and not with the acknowledge, which may wait for the end of
     // the very pass that is to be aborted
-    assign abort_write = ctrl_write & reg_wdata[1] & (start_write ? start_raise : serve);
+    assign abort_write = ctrl_write & reg_wdata[1] & (start_effective ? start_raise : serve);
 
     always_ff @(posedge ctl_clk) begin
         if (ctl_rst) begin
@@ -214,7 +214,7 @@ module reg_port
     always_ff @(posedge ctl_clk) begin
         if (ctl_rst) begin
             start_pending <= 1'b0;
-        end else if (serve & start_write) begin
+        end else if (serve & start_effective) begin
             start_pending <= 1'b1;
         end else if (captured_event | pass_hold) begin
             start_pending <= 1'b0;
@@ -283,23 +283,35 @@ module reg_port
     logic [6:2]  sticky;
     logic [6:2]  sticky_set;
     logic [6:2]  sticky_clear;
-    logic        busy_last;
     logic        pass_hold_last;
     logic        pass_hold_rise;
+    logic        pass_hold_fall;
+    logic        start_dropped;
     logic [11:0] drop_count;
     logic [7:0]  pass_count;
 
     always_ff @(posedge ctl_clk) begin
-        busy_last     <= busy_sync;
         pass_hold_last <= pass_hold;
     end
 
-    // BUSY can fall a cycle ahead of the synchronized compute reset, so the
-    // abort check looks one cycle back as well
     assign pass_hold_rise = pass_hold & ~pass_hold_last;
+    assign pass_hold_fall = pass_hold_last & ~pass_hold;
+
+    // A running pass that a compute reset ends makes its own aborted event.
+    // A held start that the reset drops is judged at the end of the reset,
+    // because a capture just before the reset may still be crossing.
+    always_ff @(posedge ctl_clk) begin
+        if (ctl_rst) begin
+            start_dropped <= 1'b0;
+        end else if (pass_hold_rise) begin
+            start_dropped <= start_pending & ~captured_event;
+        end else if (captured_event | pass_hold_fall) begin
+            start_dropped <= 1'b0;
+        end
+    end
 
     assign sticky_set[2] = done_event;
-    assign sticky_set[3] = aborted_event | (pass_hold_rise & (busy_sync | busy_last | start_pending));
+    assign sticky_set[3] = aborted_event | (pass_hold_fall & start_dropped);
     assign sticky_set[4] = frame_err_event;
     assign sticky_set[5] = tag_err_event;
     assign sticky_set[6] = setup_err_event;
@@ -331,7 +343,8 @@ module reg_port
         end
     end
 
-    // Compute holds both counts from its done toggle to the next pass end
+    // Compute holds both counts from its done event to the next pass end,
+    // through a compute reset too
     always_ff @(posedge ctl_clk) begin
         if (ctl_rst) begin
             drop_count <= '0;
@@ -375,12 +388,16 @@ module reg_port
 
     always_ff @(posedge ctl_clk) begin
         if (ctl_rst) begin
-            reg_ack   <= 1'b0;
+            ack       <= 1'b0;
             reg_rdata <= '0;
         end else begin
-            reg_ack   <= serve;
+            ack       <= serve;
             reg_rdata <= (serve & ~reg_we) ? read_value : 32'b0;
         end
     end
+
+    // The register is loaded at the first edge in reset from a request
+    // served before it, so the reset masks it from that edge
+    assign reg_ack = ack & ~ctl_rst;
 
 endmodule

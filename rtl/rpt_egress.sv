@@ -23,6 +23,7 @@ module rpt_egress (
 );
 
     logic clear;
+    logic word_valid;
 
     assign clear = rst | flush;
 
@@ -43,7 +44,7 @@ module rpt_egress (
     assign fifo_empty = (count == 4'd0);
     assign q_ready = ~fifo_full & ~clear;
     assign push       = q_valid & q_ready;
-    assign pop        = ~fifo_empty & (~rpt_valid | rpt_ready);
+    assign pop        = ~fifo_empty & (~word_valid | rpt_ready);
 
     always_ff @(posedge clk) begin
         if (push)
@@ -79,16 +80,21 @@ module rpt_egress (
 
     always_ff @(posedge clk) begin
         if (clear) begin
-            rpt_valid <= 1'b0;
-            rpt_last  <= 1'b0;
-            rpt_data  <= 32'd0;
+            word_valid <= 1'b0;
+            rpt_last   <= 1'b0;
+            rpt_data   <= 32'd0;
         end else if (pop) begin
-            rpt_valid <= 1'b1;
-            rpt_last  <= fifo_word[read_ptr][32];
-            rpt_data  <= fifo_word[read_ptr][31:0];
+            word_valid <= 1'b1;
+            rpt_last   <= fifo_word[read_ptr][32];
+            rpt_data   <= fifo_word[read_ptr][31:0];
         end else if (rpt_ready)
-            rpt_valid <= 1'b0;
+            word_valid <= 1'b0;
     end
+
+    // The register is cleared one edge into a compute reset, so the reset
+    // masks it from its first edge. A word sent by that edge still counts
+    // for the pass.
+    assign rpt_valid = word_valid & ~rst;
 
     always_ff @(posedge clk) begin
         if (clear)
@@ -97,6 +103,6 @@ module rpt_egress (
             last_sent <= rpt_valid & rpt_ready & rpt_last;
     end
 
-    assign egress_empty = fifo_empty & ~rpt_valid;
+    assign egress_empty = fifo_empty & ~word_valid;
 
 endmodule

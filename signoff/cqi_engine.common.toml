@@ -129,7 +129,7 @@ reason = "setup registers are held by the setup lock and captured in one clk cyc
 
 [[crossing]]
 scheme = "qualified"
-from   = ["done_drop_count", "pass_count"]
+from   = ["done_drop_count", "done_pass_count"]
 reason = "pass figures are held after a pass and loaded in ctl_clk qualified by the synchronized done toggle"
 
 # ----------------------------------------------------------------------------

@@ -40,7 +40,7 @@ module cqi_engine_tb;
   localparam int TAG_ERR       = 5;
   localparam int SETUP_ERR     = 6;
 
-  localparam logic [31:0] ID_VALUE    = 32'h4351_4902;
+  localparam logic [31:0] ID_VALUE    = 32'h4351_4903;
   localparam logic [31:0] STICKY      = 32'h0000_007C;
   localparam logic [31:0] IRQ_DEFAULT = 32'h0000_0074;
 

@@ -405,7 +405,7 @@ module control_tb;
         logic [31:0] rdata;
         int          waited;
 
-        read_check("ID", ID, 32'h4351_4902);
+        read_check("ID", ID, 32'h4351_4903);
         read_check("PASS_CFG default", PASS_CFG, {3'b0, 5'd15, 4'b0, 4'd12, 7'b0, 9'd273});
         read_check("SIGMA2 default", SIGMA2, 32'h0000_1000);
         read_check("THRESH0 default", THRESH0, {16'd960, 16'd624});
@@ -422,7 +422,7 @@ module control_tb;
         read_check("HYP_CFG0 read back", HYP_CFG0, 32'h0000_5678);
         reg_write(HYP_CFG0, 32'h0000_AE47);
         reg_write(ID, 32'h0);
-        read_check("ID write ignored", ID, 32'h4351_4902);
+        read_check("ID write ignored", ID, 32'h4351_4903);
         reg_write(8'h40, 32'hFFFF_FFFF);
         read_check("unmapped reads zero", 8'h40, 32'h0);
         reg_write(IRQ_EN, 32'hFFFF_FFFF);
