@@ -139,11 +139,7 @@ HANDOFF_MODES   = func shift
 HANDOFF_CORNERS = ss ff
 
 .PHONY: handoff handoff-views handoff-check sdc-compare
-# The views are written from the ECO's final database, the design as released
-handoff: eco1
-	$(ECO_MAKE) handoff-views
-
-handoff-views:
+handoff: final
 	$(call stage,handoff,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl $(SETUP) constraints/*.sdc,$(HANDOFF_DIR)/cqi_engine_shift_ff_late.lib,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/handoff.log flow/handoff.tcl && \
 	    for mode in $(HANDOFF_MODES); do \
@@ -160,17 +156,17 @@ HANDOFF_NO_ARC = rst_n ctl_rst_n
 # The views as an integrator takes them: each mode and corner's models in a wrapper against the
 # block's own STA on a sign-off run's parasitics, and the abstract against the GDS and the port map
 handoff-check: handoff
-	@mkdir -p $(ECO_BUILD)/handoff_check
+	@mkdir -p $(BUILD_DIR)/handoff_check
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in ss:SS ff:FF; do \
-	        report=$(ECO_BUILD)/handoff_check/$${mode}_$${corner#*:}.txt; \
+	        report=$(BUILD_DIR)/handoff_check/$${mode}_$${corner#*:}.txt; \
 	        python3 scripts/try_liberty.py --mode $$mode --corner $${corner#*:} \
 	            --early $(HANDOFF_DIR)/cqi_engine_$${mode}_$${corner%:*}_early.lib \
 	            --late $(HANDOFF_DIR)/cqi_engine_$${mode}_$${corner%:*}_late.lib \
 	            --netlist $(HANDOFF_DIR)/cqi_engine.v --sdc $(HANDOFF_DIR)/cqi_engine_$$mode.sdc \
-	            --spef $(ECO_SIGNOFF_OUT)/parasitics/$${corner#*:}.spef --no-arc $(HANDOFF_NO_ARC) \
-	            --threads $(NUM_CORES) --work $(ECO_BUILD)/handoff_check/$${mode}_$${corner#*:} \
+	            --spef $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef --no-arc $(HANDOFF_NO_ARC) \
+	            --threads $(NUM_CORES) --work $(BUILD_DIR)/handoff_check/$${mode}_$${corner#*:} \
 	            > $$report 2>&1 || status=1; \
 	        grep -E '^(FAIL|NO ARC|PASS|try_liberty)' $$report; \
 	    done; \
@@ -180,11 +176,11 @@ handoff-check: handoff
 	    --netlist $(HANDOFF_DIR)/cqi_engine.v || status=1; \
 	exit $$status
 
-# The hand-off SDC of each mode against the committed constraints, on the ECO sign-off run's
+# The hand-off SDC of each mode against the committed constraints, on the sign-off run's
 # parasitics
 sdc-compare: handoff
-	python3 scripts/compare_sdc.py --handoff-dir $(HANDOFF_DIR) --spef-dir $(ECO_SIGNOFF_OUT)/parasitics \
-	    --work $(ECO_BUILD)/sdc_compare --threads $(NUM_CORES)
+	python3 scripts/compare_sdc.py --handoff-dir $(HANDOFF_DIR) --spef-dir $(SIGNOFF_OUT)/parasitics \
+	    --work $(BUILD_DIR)/sdc_compare --threads $(NUM_CORES)
 
 # IR feed points for the sign-off configuration, renewed whenever the outline changes
 .PHONY: power-sources
@@ -196,6 +192,7 @@ power-sources: pdn
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG = signoff/cqi_engine.toml
+SIGNOFF_OUT   ?= build/signoff_full
 
 # Sign-off jobs of the bench and early checks. CI runs them beside the flow with one fewer.
 CHECK_JOBS ?= $(NUM_CORES)
@@ -238,24 +235,13 @@ gate-idle:
 proofs:
 	FORMAL_JOBS=$(NUM_CORES) sh tests/formal/run_proofs.sh
 
-# The ECO's checks that need only its sources; its layout starts from a routed database, so it has
-# no early run here
-.PHONY: eco1-bench eco1-model-test
-eco1-bench: eco1-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_JOBS) --out build/signoff_eco1_bench
-
-eco1-model-test: eco1-source
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/tests/test_model.py
-
-# make -j2 takes these in order, so the flow starts beside the base's bench
-ci: model-test reset-check bench gplace eco1-model-test eco1-reset-check eco1-bench early check-floorplan
+# make -j2 takes these in order, so the flow starts beside the bench
+ci: model-test reset-check bench gplace early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layout
 # ----------------------------------------------------------------------------
 
-# The ECO runs these on its own build folder, with nothing to make first, and its bench from the
-# patched copy
 CHECK_DEPS   ?= final
 BENCH_SOURCE ?= .
 
@@ -275,7 +261,6 @@ vt-mix: $(CHECK_DEPS)
 
 # A report, not a limit: each SRAM's clock lead over its driving registers and the slack at its
 # inputs (design review, finding 5), one corner a session on a sign-off run's parasitics
-SIGNOFF_OUT ?= build/signoff_full
 .PHONY: sram-lead
 sram-lead: $(CHECK_DEPS)
 	@mkdir -p $(BUILD_DIR)/sram_lead
@@ -289,140 +274,22 @@ sram-lead: $(CHECK_DEPS)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every stage is rebuilt as needed, the base and then the ECO, and each is judged by its sign-off
-# configuration and the project checks. All of them run even after a failure, and any failure
-# fails the target.
+# Every stage is rebuilt as needed, and the layout is judged by its sign-off configuration and the
+# project checks. All of them run even after a failure, and any failure fails the target.
 PROJECT_CHECKS = reset-check gate-idle check-floorplan scan-check idle-ratio vt-mix
-ECO_CHECKS     = eco1-reset-check eco1-gate-idle eco1-check-floorplan eco1-pin-table \
-                 eco1-scan-check eco1-idle-ratio eco1-vt-mix
 
 # SIGNOFF_ARGS passes more options to the sign-off command, such as --record after a change that
 # moves the recorded figures
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-base signoff-eco1
-signoff: final eco1
+.PHONY: signoff
+signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
-
-signoff-base: final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(NUM_CORES) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
-
-signoff-eco1: eco1
-	@status=0; \
-	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) -D base_build=$(BUILD_DIR) -j $(NUM_CORES) \
-	    --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
-# Revision 2 ECO on the base's final database
-# ----------------------------------------------------------------------------
-
-# The base's RTL, bench, model, cases and flow stay as they are, so the base database still
-# rebuilds. The change is a patch on a copy in the ECO's build folder; the patched RTL is
-# synthesized with the base's settings, the changed cones are found by comparing the two
-# netlists (scripts/eco_cone.py), and flow/eco_logic.tcl puts them onto a copy of the base's
-# final database. flow/final.tcl then writes the ECO's views as it writes the base's.
-ECO_BUILD  ?= build/cqi_engine_eco1
-ECO_SOURCE  = $(ECO_BUILD)/source
-ECO_PATCH   = eco/revision2.patch
-ECO_CONFIG  = signoff/cqi_engine_eco1.toml
-ECO_SIGNOFF_OUT = build/signoff_eco1
-ECO_PREFIX  = rev2
-BASE_BUILD ?= $(BUILD_DIR)
-BASE_NETLIST = $(abspath $(BASE_BUILD))/orfs/results/asap7/cqi_engine/$(FLOW_VARIANT)/1_2_yosys.v
-
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) BASE_BUILD=$(BUILD_DIR) CHECK_DEPS= \
-           BENCH_SOURCE=$(ECO_SOURCE)
-
-.PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-logic eco1-cones-stage eco1-logic-stage eco1-final-stage
-# The patched copy is made once for each content of the patch and its inputs, and a copy that a
-# check may be reading is never changed or deleted (scripts/eco_source.sh), so ECO targets can run
-# side by side
-eco1-source:
-	sh scripts/eco_source.sh $(ECO_PATCH) $(ECO_SOURCE)
-
-eco1-synth: eco1-source
-	$(ECO_MAKE) synth RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | tr '\n' ' ')"
-
-eco1-cones: eco1-synth synth
-	$(ECO_MAKE) eco1-cones-stage
-
-eco1-logic: eco1-cones final
-	$(ECO_MAKE) eco1-logic-stage
-
-eco1: eco1-logic
-	$(ECO_MAKE) eco1-final-stage
-
-eco1-cones-stage:
-	$(call stage,eco1_cones,$(BASE_NETLIST) $(SYNTH_NETLIST) eco/registers.txt scripts/eco_cone.py,$(BUILD_DIR)/cones.txt,\
-	    python3 scripts/eco_cone.py --base $(BASE_NETLIST) --patched $(SYNTH_NETLIST) \
-	        --platform $(PLATFORM_DIR) --registers eco/registers.txt --work $(BUILD_DIR)/cones \
-	        --out $(BUILD_DIR)/cones.txt)
-
-eco1-logic-stage:
-	$(call stage,eco1_logic,$(BASE_BUILD)/final.odb $(BUILD_DIR)/cones.txt flow/eco_logic.tcl flow/eco_route.tcl $(SETUP) constraints/*.sdc,$(BUILD_DIR)/route.odb,\
-	    ECO_START=$(BASE_BUILD)/final.odb ECO_CONES=$(BUILD_DIR)/cones.txt ECO_PREFIX=$(ECO_PREFIX) \
-	        $(OPENROAD) -log $(BUILD_DIR)/logs/eco_logic.log flow/eco_logic.tcl)
-
-# The chains are frozen with the placement, so the base's chain list describes the ECO's
-eco1-final-stage:
-	$(call stage,eco1_final,$(BUILD_DIR)/route.odb $(BUILD_DIR)/cell_masters.txt flow/final.tcl $(SETUP),$(BUILD_DIR)/final.gds,\
-	    cp $(BASE_BUILD)/scan_chains.txt $(BUILD_DIR)/scan_chains.txt && \
-	    $(OPENROAD) -log $(BUILD_DIR)/logs/final.log flow/final.tcl)
-
-# The start cells that the ECO sweeps, for the frozen table of its sign-off configuration
-.PHONY: eco1-removed
-eco1-removed:
-	{ echo "# Generated by make eco1-removed from the ECO stage's list of swept cells (reports/eco_removed.txt)"; \
-	  echo "[frozen]"; \
-	  echo 'reason = "cells of the old setup-check and ID read cones that drove only the changed registers, swept by flow/eco_logic.tcl"'; \
-	  echo "except = ["; \
-	  awk '{ print "    \"" $$1 "\"," }' $(ECO_BUILD)/reports/eco_removed.txt | sort; \
-	  echo "]"; } > signoff/cqi_engine_eco1.removed.toml
-
-# ----------------------------------------------------------------------------
-# Project checks on the ECO
-# ----------------------------------------------------------------------------
-
-# The RTL checks run the patched copy's own scripts, which read the copy's RTL and bench
-.PHONY: eco1-reset-check eco1-gate-idle eco1-check-floorplan eco1-pin-table eco1-scan-check eco1-idle-ratio eco1-vt-mix
-eco1-reset-check: eco1-source
-	sh $(ECO_SOURCE)/tests/reset_check/run_reset_check.sh
-
-eco1-gate-idle: eco1-source
-	sh $(ECO_SOURCE)/tests/gate_idle/run_gate_idle.sh
-
-# The ECO keeps the base's floorplan, so its final database is held to the base's floorplan
-eco1-check-floorplan:
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEPS= FLOORPLAN_DB=$(BUILD_DIR)/floorplan.odb \
-	    PLACED_DB=$(ECO_BUILD)/final.odb
-
-# Pins are frozen, so the ECO's pin table equals the one in the integration notes
-eco1-pin-table:
-	PIN_DB=$(ECO_BUILD)/final.odb PIN_TABLE=$(ECO_BUILD)/pin_table.rst $(OPENROAD) scripts/pin_table.tcl
-	diff doc/pin_table.rst $(ECO_BUILD)/pin_table.rst && echo "pin table of the ECO equals doc/pin_table.rst"
-
-eco1-idle-ratio: eco1-source
-	$(ECO_MAKE) idle-ratio
-
-eco1-scan-check eco1-vt-mix:
-	$(ECO_MAKE) $(@:eco1-%=%)
-
-# The SRAM clock lead on the ECO's views, a report as for the base
-.PHONY: eco1-sram-lead
-eco1-sram-lead:
-	$(ECO_MAKE) sram-lead SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------
 # Listed edits on a routed database

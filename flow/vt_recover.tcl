@@ -20,7 +20,7 @@ if {$global_trial} {
     set_wire_models
 } else {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $build/reports/vt_recover.spef
 }
 
