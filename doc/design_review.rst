@@ -56,8 +56,10 @@ redesign.
    * - 6
      - A reset of one domain makes a false start or done edge from a toggle.
      - S
-     - Each reset is synchronized into the other domain, and the receiving detectors load
-       during it. Start is a four-phase level handshake, acknowledged once held.
+     - Each reset is synchronized into the other domain. Event toggles are cleared only by
+       the control reset, and their detectors report nothing during it. The ABORT detector
+       loads during either reset. Start is a four-phase level handshake, acknowledged once
+       held.
      - ``test=compute_reset``, ``test=control_reset``, ``test=start_races``; control unit test
    * - 7
      - Registers behind a closed clock gate never see a synchronous reset.
@@ -68,8 +70,8 @@ redesign.
      - Passes share setup, thresholds and MI words when a start arrives during a pass.
      - S
      - One capture of the whole setup; a start is held until the previous pass's last report
-       word; writes to captured registers wait while a start is held.
-     - ``test=backpressure``, ``test=setup_writes``
+       word; writes to captured registers are ignored while a start is held.
+     - ``test=backpressure``, ``test=setup_writes``, the testbench's start-lock test
    * - 9
      - A ``ch_tlast`` on beat 1 misframes every later TH; a ready gated by an asynchronous
        reset can fall in the neighbour's setup window.
@@ -104,20 +106,20 @@ redesign.
 
 The lesser points of the review are settled in the specification as listed below.
 
-=================================================== =====================================================
-Point                                               Where it is settled
-=================================================== =====================================================
-Reciprocal format, floor for a zero pivot           Specification, section 3.3
-G_ii up to 2^25 needs 27 bits                       Specification, section 3.2
-Codeword 2 fields at rank 1                         Interface specification, section 3 (zero)
-Quantizer starts after the last MI write retires    Specification, section 5; back-end unit test
-Setup validation                                    Interface specification, section 4.4
-Capture completes before a write can land           Interface specification, section 4.4 (setup lock)
-Interrupt set and clear in one cycle                Interface specification, section 4.3 (set wins)
-Clocks in shift mode, ``ctl_clk`` flops' own chain  Specification, section 6
-fakeram output valid one cycle                      Specification, section 4
-M7 feed pitch is an assumption                      Integration notes
-=================================================== =====================================================
+================================================== =================================================
+Point                                              Where it is settled
+================================================== =================================================
+Reciprocal format, floor for a zero pivot          Specification, section 3.3
+G_ii up to 2^25 needs 27 bits                      Specification, section 3.2
+Codeword 2 fields at rank 1                        Interface specification, section 3 (zero)
+Quantizer starts after the last MI write retires   Specification, section 5; back-end unit test
+Setup validation                                   Interface specification, section 4.4
+Capture completes before a write can land          Interface specification, section 4.4 (setup lock)
+Interrupt set and clear in one cycle               Interface specification, section 4.3 (set wins)
+Clocks in shift mode, ``ctl_clk`` flops' own chain Specification, section 6
+fakeram output valid one cycle                     Specification, section 4
+M7 feed pitch is an assumption                     Integration notes
+================================================== =================================================
 
 3. Second review
 ================
@@ -141,9 +143,11 @@ covered by a test.
    * - 2
      - Setup registers change between a START write and the capture, so the pass uses a
        later or mixed setup.
-     - Writes to captured registers wait from the START acknowledge until the capture.
-       A control reset cancels a held start.
-     - ``test=backpressure``, ``test=control_reset``
+     - While a start is held, from the START acknowledge until the capture, writes to
+       captured registers and a further START are acknowledged at once and ignored, so the
+       pass uses the setup of its START write and no access waits for the capture. A
+       control reset cancels a held start.
+     - The testbench's start-lock test, ``test=control_reset``
    * - 3
      - One missing ``ch_tlast`` discards the rest of the pass and hangs it.
      - A frame of the wrong length is discarded alone. The next correct frame resets the

@@ -209,12 +209,13 @@ Port          Active  Domain    Synchronizer          Timing inside the block
 ============= ======= ========= ===================== ===================================
 
 Both clocks must run while either reset is asserted. A reset pulse must last at least three
-``ctl_clk`` cycles (12 ns). The two resets can be asserted in either order, together or
-alone. Each domain's synchronized reset is passed into the other domain, whose event
-detectors hold for four cycles after it ends, so a reset never makes an event. No port accepts
-a transfer from the first edge at which its domain is in reset, and ``ch_tready`` and
-``reg_ack`` stay low. What a reset of one domain alone does is given in the Mayenne-CQI
-interface specification, section 5.
+``ctl_clk`` cycles (12 ns). The two resets can be asserted in either order, together or alone.
+Each domain's synchronized reset is passed into the other domain, and neither reset makes a
+false event. ``reg_ack``, ``ch_tready`` and ``rpt_valid`` are each their register masked by the
+synchronized reset of their domain (``ch_tready`` also by the flush of an ABORT), so they are
+low from the first edge at which their domain is in reset. A report word transferred at that
+first edge still counts for its pass. What a reset of one domain alone does is given in the
+Mayenne-CQI interface specification, section 5.
 
 Both reset inputs are asynchronous. The path from each to its synchronizer is bounded to one
 period of its clock (889 ps and 4 ns) and has no hold check, so the chip can drive them from
@@ -318,8 +319,9 @@ Its busy standard-cell figure is 3.5 mW below what sign-off's check leaves for t
 cells (31.43 mW), so the two figures are not interchangeable.
 
 Between passes the unit clock gates are closed, and only the root of the ``clk`` tree, the
-register port and the wake-up register of the ingress toggle. The block accepts a channel
-beat two cycles after ``ch_tvalid`` rises while its ingress gate is closed.
+register port and the wake-up register of the ingress toggle. The wake-up latency of
+``ch_tready`` while the ingress gate is closed is given in the Mayenne-CQI interface
+specification, section 2.2.
 
 9. Vt mix and idle ratio
 ========================

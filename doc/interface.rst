@@ -7,12 +7,32 @@ Mayenne-CQI interface specification
 
 The engine has two clock domains. The compute domain runs on ``clk`` at 1.125 GHz and
 serves the channel stream and the report stream. The control domain runs on ``ctl_clk``
-at 250 MHz and serves the register port. The two clocks are asynchronous. All outputs
-are driven from registers.
+at 250 MHz and serves the register port. The two clocks are asynchronous.
 
-This specification describes revision 2 of the block. Revision 1 (release 1.1) had the same
-ports and registers, but its setup check accepted SIGMA2 = 0 and its ID register read
-32'h4351_4901.
+Every output is driven from a register, with four exceptions. ``ch_tready`` is its register
+masked by the compute reset and by the flush of an ABORT, ``rpt_valid`` its register masked by
+the compute reset, and ``reg_ack`` its register masked by the control reset. The masks are
+registers of the same clock, so no output changes between clock edges. ``scan_out`` is tied to
+0 in the RTL, and scan stitching connects each bit to the last flip-flop of its chain.
+
+This specification describes revision 3 of the block, whose ID register reads 32'h4351_4903.
+Earlier revisions have the same ports and register map. What a driver sees differently on
+them is listed below.
+
+======== ============== ========================================================================
+Revision ID             Difference from revision 3
+======== ============== ========================================================================
+1        32'h4351_4901  The setup check accepts SIGMA2 = 0. Every difference of revision 2
+                        applies as well.
+2        32'h4351_4902  * An ABORT can cut a report already begun, and the pass then gives no
+                          DONE.
+                        * A write to a captured register, or a START, while a start is held
+                          is not acknowledged until the capture.
+                        * ``reg_ack`` can be high in the first cycle of a control reset.
+                        * The spatial differential is CQI2 less CQI1.
+                        * A compute reset just after a pass can lose its DONE or an error
+                          event, set ABORTED, or load PASS_COUNT and DROP_COUNT as 0.
+======== ============== ========================================================================
 
 The ports are listed below by interface.
 
@@ -89,10 +109,15 @@ TH is filled in as void when a later frame arrives.
 
 The channel input of a pass ends when x reaches NUM_TONES x NUM_HYP. A pass whose last TH
 never arrives in a correct frame does not end by itself. Software ends it with CTRL.ABORT.
+An ABORT or a compute reset discards a partly received frame, and the next pass opens a frame
+at its first beat.
 
-``ch_tready`` is low while the compute domain is in reset, while no pass is running and
-after the channel input of the running pass has ended. It is also low while the ring of
-256 TH is full.
+``ch_tready`` is low while the compute domain is in reset (section 5), while no pass is
+running and after the channel input of the running pass has ended. It is also low while the
+ring of 256 TH is full. The ingress clock gate is closed between bursts of beats.
+While the ingress gate is closed, ``ch_tready`` rises in the second ``clk`` cycle after the one
+in which ``ch_tvalid`` rises, so the first beat is transferred at the third rising edge of
+``clk`` after ``ch_tvalid`` rises.
 
 2.3 Ring read against write
 ---------------------------
@@ -119,7 +144,8 @@ Bits     Field
 [27:24]  NUM_HYP
 [23:21]  0
 [20:16]  NSB, the number of subbands, NUM_TONES / SB_SIZE rounded up
-[15:8]   Pass sequence number, 0 for the first pass after a compute reset
+[15:8]   Pass sequence number, counting completed passes from 0 after a compute reset,
+         modulo 256. An aborted or refused pass takes no number.
 [7:0]    TH dropped in the pass, saturated at 255
 ======== ========================================================================
 
@@ -160,7 +186,7 @@ Code           Subband differential (2 bits)    Spatial differential (3 bits)
 ============== ================================ ===================================
 
 The subband differential is the subband CQI less the wideband CQI of the same codeword.
-The spatial differential is CQI2 less CQI1.
+The spatial differential is CQI1 less CQI2 (TS 36.213, section 7.2).
 
 4. Register port
 ================
@@ -176,29 +202,30 @@ sampled while ``reg_ack`` is high is not taken as a new request, so the requeste
 keep ``reg_req`` high in the cycle after the acknowledge and present the next access.
 An access takes at least two cycles.
 
-The port can withhold the acknowledge. This is done for a START write until the compute
-domain holds the start, and for writes to captured registers while the setup is locked
-(section 4.4). ``reg_ack`` is never high while the control domain is in reset.
-Unmapped addresses read as zero and ignore writes, and writes to read-only registers are
-ignored. Both are acknowledged.
+The port withholds the acknowledge of a START write that takes effect until the compute
+domain holds the start (section 4.4). ``reg_ack`` is low while the control domain is in reset
+(section 5). Unmapped addresses read as zero and ignore writes, and writes to read-only
+registers are ignored. Both are acknowledged.
 
 4.2 Register map
 ----------------
 
 The registers are listed below. Captured registers are copied by the compute domain at
-the start of a pass.
+the start of a pass. Bits outside the listed fields read as 0 and ignore writes.
 
 ======= ============ ========= ===================================================== ==============
 Address Name         Access    Fields                                                Reset
 ======= ============ ========= ===================================================== ==============
-0x00    ID           RO        [31:0] identifier                                     32'h4351_4902
+0x00    ID           RO        [31:0] identifier                                     32'h4351_4903
 0x01    CTRL         WO        [0] START, [1] ABORT, read as 0                       0
 0x02    STATUS       RO, W1C   see section 4.3                                       0
 0x03    IRQ_EN       RW        [6:2] interrupt enables for STATUS[6:2]               0
 0x04    PASS_CFG     RW, capt. [8:0] NUM_TONES, [19:16] NUM_HYP, [28:24] SB_SIZE      273, 12, 15
 0x05    SIGMA2       RW, capt. [23:0] noise variance, LSB 2^-22                      24'h001000
-0x06    DROP_COUNT   RO        [11:0] TH dropped in the last completed pass          0
-0x07    PASS_COUNT   RO        [7:0] passes completed, modulo 256                    0
+0x06    DROP_COUNT   RO        [11:0] TH dropped in the last completed pass,         0
+                               saturated at 4095, loaded at its DONE
+0x07    PASS_COUNT   RO        [7:0] sequence number of the last completed pass      0
+                               plus one, modulo 256, loaded at its DONE
 0x08    THRESH0..7   RW, capt. CQI thresholds, two per word                          see 4.5
 to 0x0F
 0x10    HYP_CFG0..11 RW, capt. per-hypothesis setup, see 4.6                         see 4.6
@@ -214,10 +241,12 @@ When an event sets a bit in the same cycle as a write clears it, the bit is set.
 ===== ============== ===================================================================
 Bit   Name           Meaning
 ===== ============== ===================================================================
-0     BUSY           A pass is running in the compute domain (synchronized, read only)
+0     BUSY           A pass is running, from its capture until its last report word is
+                     transferred (synchronized, read only)
 1     START_PENDING  A START was acknowledged and its setup is not yet captured
 2     DONE           The last report word of a pass was transferred
-3     ABORTED        A pass or an acknowledged start was ended by a compute reset or ABORT
+3     ABORTED        A pass was ended by ABORT or a compute reset, or a held start was
+                     dropped by a compute reset
 4     FRAME_ERR      A frame of the wrong length was discarded
 5     TAG_ERR        A tag was out of range or out of order, or TH were missing
 6     SETUP_ERR      A start was refused because the setup was invalid (section 4.4)
@@ -228,18 +257,22 @@ Bit   Name           Meaning
 4.4 Start, capture and the setup lock
 -------------------------------------
 
-Writing 1 to CTRL.START requests a pass. The write is acknowledged only once the compute
-domain holds the start. A start is held until no pass is running and the last report word
-of the previous pass has been transferred. It is then captured. At capture the compute
-domain copies PASS_CFG, SIGMA2, THRESH0 to THRESH7 and HYP_CFG0 to HYP_CFG11 in one
-cycle, checks the setup and starts the pass. A START written while another start is held
-waits for that capture before it is acknowledged.
+Writing 1 to CTRL.START requests a pass. A START that takes effect is acknowledged only once
+the compute domain holds the start, which takes a short handshake between the domains. A start
+is held until the running pass has transferred its last report word. It is then captured. At
+capture the compute domain copies PASS_CFG, SIGMA2, THRESH0 to THRESH7 and HYP_CFG0 to
+HYP_CFG11 in one cycle, checks the setup and starts the pass.
 
-From the acknowledged START until the capture is signalled back, writes to captured
-registers are not acknowledged. They wait and complete after the capture, so the pass
-uses the setup present at its START write. Reads, and writes to other registers, are
-served. A write to a captured register while a pass runs with no start held completes at
-once. It changes the register and not the running pass.
+While a start is held, from the acknowledged START until the capture is signalled back
+(STATUS.START_PENDING), the setup is locked. A write to a captured register is then
+acknowledged at once and ignored. A START is also acknowledged at once and ignored, because
+the held start already requests a pass with the same setup. An ABORT bit in the same CTRL
+write still acts. The held pass therefore uses the setup present at its START write, no access
+waits on an event that only a later access can cause, and the ABORT that ends a pass which
+cannot end by itself can always be presented. Reads, and writes to other registers, are
+served. Software must wait for START_PENDING to clear before it writes the setup of the next
+pass. A write to a captured register while a pass runs with no start held completes at once.
+It changes the register and not the running pass.
 
 The setup is valid when NUM_TONES is at least 1, NUM_HYP is 1 to 12, SB_SIZE is at least
 1, 19 x SB_SIZE is at least NUM_TONES, N1 is at most RANK for every hypothesis below
@@ -251,10 +284,14 @@ specification, section 3.5). Every codeword would then report the highest CQI th
 modulation can reach, whatever the channel, and link adaptation would take that report as
 valid.
 
-CTRL.ABORT ends the running pass at once. The pipeline and the ring are emptied, no
-report is sent and ABORTED is set. The register file and a held start are kept. With no
-pass running, ABORT has no effect. START and ABORT written together abort the running pass
-and then request a new one.
+Before the quantizer of the running pass has started, CTRL.ABORT ends the pass at once. The
+pipeline and the ring are emptied, no report word is sent, ABORTED is set and the pass takes no
+sequence number. The quantizer starts once every TH of the pass has left the MI mapper. An
+ABORT that arrives after that has no effect. The pass completes, its report is sent whole, DONE
+is set and the pass takes its sequence number. An ABORT therefore never cuts a report short. It
+keeps the register file and a held start. With no pass running, ABORT has no effect. When START
+and ABORT are written together, the ABORT acts as above and the START then requests a pass,
+unless a start is already held.
 
 4.5 Thresholds
 --------------
@@ -292,15 +329,21 @@ and codeword 2 after codeword 1 is cancelled.
 Each reset input is sampled by a two-flop synchronizer in its own domain, so both clocks
 must run during reset. The reset takes effect at the first clock edge that samples it low
 and ends two edges after it rises. A reset pulse must last at least three ``ctl_clk``
-cycles (12 ns). Neither port accepts a transfer from the first edge at which its domain is
-in reset, and no output changes between clock edges.
+cycles (12 ns).
 
-A compute reset alone aborts the running pass and empties the ring, the factor store,
-the MI store's touched flags and the report FIFO. A held start is dropped. The register
-file keeps its values. ABORTED is set when the compute domain was busy or held a start. No
-start, done or error event is made by the reset itself. A START that was written and not
-yet acknowledged when the compute reset began stays requested, and is held once the
-compute domain leaves reset.
+``reg_ack``, ``ch_tready`` and ``rpt_valid`` are low from the first edge at which their
+domain is in reset, because the reset masks each of them (section 1). A report word
+transferred at that first edge itself still counts for its pass.
+
+A compute reset alone ends the running pass and empties the ring, the factor store, the MI
+store's touched flags and the report FIFO. A pass whose last report word was transferred by
+the first edge of the reset is completed, with DONE set and the counts loaded. ABORTED is set
+for a pass found running at that edge and for a held start (START_PENDING). A held start is
+dropped and the setup lock is released. Every event that the compute domain made before the
+reset reaches STATUS, and no start, done or error event is made by the reset itself. The
+register file keeps its values, PASS_COUNT and DROP_COUNT included, which change only at a
+DONE. Sequence numbers restart from 0. A START that was written and not yet acknowledged when
+the compute reset began stays requested, and is held once the compute domain leaves reset.
 
 A control reset alone returns the register file to its reset values and clears the
 setup lock. A start held and not yet captured is cancelled. A running pass completes with
@@ -312,17 +355,21 @@ the control reset. No event is made by the reset itself.
 
 The table below gives the outcome wherever two requests can meet on one resource.
 
-================================ ===============================================================
-Requests                         Outcome
-================================ ===============================================================
-Ring read and beat write         Read first, beat waits one cycle in the skid buffer
-Factor store write and read      Write first, the SINR unit waits
-MI store, mapper and quantizer   Mapper first. They do not overlap in a pass, so the order is free
-START while a pass runs          Held, captured after the last report word of the pass
-START while a start is held      Acknowledged after the held start is captured
-Captured register write, locked  Withheld until the capture, then done
-Captured register write, pass    Done at once, the running pass is unaffected
-STATUS set and W1C in one cycle  Set wins
-START and ABORT in one write     Abort first, then the start is requested
-ABORT with no pass               No effect
-================================ ===============================================================
+===================================== ==========================================================
+Requests                              Outcome
+===================================== ==========================================================
+Ring read and beat write              Read first, beat waits one cycle in the skid buffer
+Factor store write and read           Write first, the SINR unit waits
+MI store, mapper and quantizer        Mapper first. They do not overlap in a pass, so the order
+                                      is free
+START while a pass runs               Held, captured after the last report word of the pass
+START while a start is held           Acknowledged at once and ignored. An ABORT in the same
+                                      write acts
+Captured register write, locked       Acknowledged at once and ignored
+Captured register write, pass         Done at once, the running pass is unaffected
+STATUS set and W1C in one cycle       Set wins
+START and ABORT in one write          ABORT acts first, then the start is requested, unless a
+                                      start is already held
+ABORT after the quantizer has started No effect. The pass completes and its report is sent whole
+ABORT with no pass                    No effect
+===================================== ==========================================================

@@ -19,8 +19,8 @@ cycles. A pass of 273 tones and 12 hypotheses is 3,276 TH, or 52,416 cycles (46.
 compute. Four such passes share a 500 us slot, so the engine is idle for more than half
 of it. The ports, registers and report format are given in the interface specification.
 
-This specification describes revision 2 of the block. Revision 1 (release 1.1) differed only in
-that its setup check accepted SIGMA2 = 0 and its ID register read 32'h4351_4901.
+This specification describes revision 3 of the block. The earlier revisions and what a driver
+sees differently on them are listed in the Mayenne-CQI interface specification, section 1.
 
 1.1 Size
 --------
@@ -153,13 +153,13 @@ closes. For k from 0 to 3, with A the scaled Gram matrix as it is updated:
 #. d_k = A[k][k], and (e_k, y1_k) is its reciprocal.
 #. L[i][k] = SAT(RHE(A[i][k] y1_k, e_k - 1), 16) for each part, i > k. L has 11 fraction
    bits.
-#. Diagonal update, i > k: (m, x) = FLT(|A[i][k]|^2) and
+#. Diagonal update, i > k: (m, x) = FLT(\|A[i][k]|^2) and
    A[i][i] = SAT(A[i][i] - RHE(m y1_k, 10 + e_k - x), 18).
 #. Off-diagonal update, k < j < i: the real part of A[i][j] loses
    RHE(Lr Ar + Li Ai, 11) and the imaginary part RHE(Li Ar - Lr Ai, 11), where L = L[i][k]
    and A = A[j][k], each then limited by SAT(., 18).
 
-The diagonal update uses |A[k+1][k]|^2, which is known before the reciprocal. On the way
+The diagonal update uses \|A[k+1][k]|^2, which is known before the reciprocal. On the way
 to the next pivot only one real multiply then follows the reciprocal.
 
 3.4.1 Factor loop schedule
@@ -205,16 +205,17 @@ block's unit-lower part of L by forward substitution. Each entry is
 per part, for m from k+1 to j-1, with 11 fraction bits.
 
 For each layer k of the block the unit then forms q_k, the sum over j from k to the end of
-the block of |Linv[j][k]|^2 r_j, as a floating sum. Each term has the mantissa
-m_j y1_j and the exponent x_j - 32 - (e_j + s), where (m_j, x_j) = FLT(|Linv[j][k]|^2)
-and |Linv[k][k]|^2 is 2^22. The terms are aligned to the largest exponent by RHE and
-added. With (ms, xs) = FLT(SIGMA2), (mq, xq) = FLT(sum) and (mp, xp) = FLT(ms mq), the
-product p_k = SIGMA2 q_k equals mp x 2^(xp + xs + xq + E), where E is the largest exponent.
-Since 1 + SINR = 1 / p, the unit gives t_k = -log2(p_k) with the log taken by Mitchell's
-approximation. The integer part is the position of the leading one, and the 10 fraction bits
-are the next bits of the mantissa, truncated. t_k is limited to [0, 16383], so it has
-4 integer and 10 fraction bits. SIGMA2 = 0 would give 16383 on every layer, and a setup with
-SIGMA2 = 0 is refused at the start (interface specification, section 4.4).
+the block of \|Linv[j][k]|^2 r_j, as a floating sum. Each term has the mantissa m_j y1_j and
+the exponent x_j - 32 - (e_j + s), where (m_j, x_j) = FLT(\|Linv[j][k]|^2) and \|Linv[k][k]|^2
+is 2^22. A term with a zero mantissa is left out, and the others are aligned to the largest
+exponent among them by RHE and added. With (ms, xs) = FLT(SIGMA2), (mq, xq) = FLT(sum) and
+(mp, xp) = FLT(ms mq), the product p_k = SIGMA2 q_k equals mp x 2^(xp + xs + xq + E), where
+E is that largest exponent. Since 1 + SINR = 1 / p, the unit gives t_k = -log2(p_k) with the
+log taken by Mitchell's approximation. The integer part is the position of the leading one,
+and the 10 fraction bits are the next bits of the mantissa, truncated. t_k is limited to
+[0, 16383], so it has 4 integer and 10 fraction bits. SIGMA2 = 0 would give 16383 on every
+layer, and a setup with SIGMA2 = 0 is refused at the start (interface specification,
+section 4.4).
 
 3.6 Mutual information
 ----------------------
@@ -228,8 +229,8 @@ per symbol B (2, 4, 6 or 8):
   MI(t) = -log2(2^(-2t) + 2^(-2B)) / 2, limited to [0, B].
 
 BASE holds the curve at the segment's start and SLOPE the rise to the next segment's start,
-both rounded to 12 fraction bits. model/gen_tables.py writes the tables into
-rtl/cqi_tables_pkg.sv.
+both rounded to 12 fraction bits. SLOPE[s] is BASE[s+1] - BASE[s], with BASE[32] the rounded
+curve at t = 16. model/gen_tables.py writes the tables into rtl/cqi_tables_pkg.sv.
 
 The MI of the layers of a codeword is summed for each TH. The mapper adds the two sums to
 the MI word of (hypothesis, subband) at address hypothesis x 19 + subband, and to the
@@ -311,9 +312,11 @@ ASAP7 scan flip-flops have no asynchronous reset, so every register has a synchr
 reset. Each reset input passes a two-flop synchronizer of plain flip-flops, so clocks must
 run during reset. Every unit clock gate is forced open while its domain is in reset, so that
 the registers behind it see reset edges. Each domain's reset is synchronized into the other.
-The receiving edge detectors of the crossing events load the synchronized value while the
-other domain is in reset and for four cycles after, so a reset never makes an event. The
-behaviour of each reset alone is given in the interface specification.
+The event toggles to ``ctl_clk`` are cleared by the control reset alone, so a compute reset
+neither makes nor loses an event, and their detectors report nothing while the control domain
+is in reset. The detector of the ABORT toggle loads the synchronized value while either
+domain is in reset and for four cycles after the control reset ends. The behaviour of each
+reset alone is given in the interface specification.
 
 The crossings between the domains are listed below.
 
@@ -327,7 +330,8 @@ Captured setup       to clk       Held stable by the setup lock, copied in one c
 Events               to ctl_clk   Toggles, two-flop synchronizers, edge detectors
 ABORT request        to clk       Toggle, two-flop synchronizer, edge detector
 Busy                 to ctl_clk   Level, two-flop synchronizer
-Drop and pass counts to ctl_clk   Held stable from the done event, copied on it
+Drop and pass counts to ctl_clk   Held stable from one done event to the next, through a
+                                  compute reset, and copied on the event
 Reset of each domain both         Level, two-flop synchronizer
 ==================== ============ =========================================================
 
