@@ -72,14 +72,14 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=compute_reset",
-      "+test=control_reset",
-      "+test=backpressure",
+      "+test=compute_reset,reset_after_pass",
+      "+test=control_reset,reset_handshake",
+      "+test=backpressure,held_start",
       "+test=setup_writes",
       "+test=framing",
       "+test=small_setups",
-      "+test=abort",
-      "+test=ranks",
+      "+test=abort,report_abort",
+      "+test=ranks,spatial_sign",
       "+test=gate_wake",
       "+test=start_races",
       "+test=random +seed=7"

@@ -224,6 +224,7 @@ module cqi_engine_tb;
   logic [31:0] defaults [256];
   bit          port_owned   = 1'b0;
   int          irq_settle   = 0;
+  bit          setup_locked = 1'b0;
 
   // Mask of the fields of each register
   initial begin
@@ -255,6 +256,7 @@ module cqi_engine_tb;
   logic [31:0] access_rdata  = '0;
   bit          access_acked  = 1'b0;
   int          access_cycles = 0;
+  int          access_limit  = 0;
 
   // Requester: drives at falling edges and returns early when a control reset drops the request
   initial begin : register_requester
@@ -279,6 +281,7 @@ module cqi_engine_tb;
           access_rdata = reg_rdata;
           break;
         end
+        if (access_limit > 0 && access_cycles >= access_limit) break;
       end
       reg_req     = 1'b0;
       reg_we      = 1'b0;
@@ -288,11 +291,14 @@ module cqi_engine_tb;
     end
   end
 
-  // One access through the requester, one caller at a time
+  // One access through the requester, one caller at a time. With a limit, the request is
+  // withdrawn unacknowledged after that many cycles.
   task automatic reg_xfer(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
-                          output logic [31:0] rdata, output bit acked, output int wait_cycles);
+                          output logic [31:0] rdata, output bit acked, output int wait_cycles,
+                          input int limit = 0);
     while (port_owned) @(negedge ctl_clk);
     port_owned   = 1'b1;
+    access_limit = limit;
     access_we    = we;
     access_addr  = addr;
     access_wdata = wdata;
@@ -303,7 +309,7 @@ module cqi_engine_tb;
     acked       = access_acked;
     wait_cycles = access_cycles;
     port_owned  = 1'b0;
-    if (acked && we && rw_reg(addr)) begin
+    if (acked && we && rw_reg(addr) && !(setup_locked && captured_reg(addr))) begin
       shadow[addr] = wdata & shadow_mask[addr];
       if (addr == ADDR_IRQ_EN) irq_settle = 4;
     end
@@ -574,6 +580,7 @@ module cqi_engine_tb;
   longint last_cycle    = 0;
   real    last_time_ns  = 0.0;
   int     words_seen    = 0;
+  logic [31:0] report_seen [64];
 
   bit collect_go    = 1'b0;
   bit collect_done  = 1'b0;
@@ -622,6 +629,7 @@ module cqi_engine_tb;
         fail($sformatf("%s word %0d: 0x%08h, expected 0x%08h", case_name[slot], w, rpt_data, expected));
       if (rpt_last !== (w == count - 1))
         fail($sformatf("%s word %0d: rpt_last %b", case_name[slot], w, rpt_last));
+      report_seen[w % 64] = rpt_data;
       @(negedge clk);
       words_seen++;
       last_cycle   = cycle;
@@ -748,6 +756,7 @@ module cqi_engine_tb;
     repeat (6) @(negedge ctl_clk);
     rst_n     = 1'b1;
     ctl_rst_n = 1'b1;
+    seq_next  = 0;
     reset_shadow();
     repeat (4) @(negedge ctl_clk);
     checks_on = 1'b1;
@@ -765,14 +774,11 @@ module cqi_engine_tb;
   logic        rpt_last_q  = 1'b0;
   logic        rst_n_q     = 1'b1;
   int          rst_after   = 0;
-  int          rst_low     = 0;
 
   // Compute domain at every rising edge (values before the edge)
   always @(posedge clk) begin : compute_monitor
     int after;
-    int low;
     after = !rst_n ? 4 : (rst_after > 0 ? rst_after - 1 : 0);
-    low   = rst_n ? 0 : rst_low + 1;
     if (checks_on) begin
       if ($isunknown({ch_tready, rpt_valid}) || (rpt_valid && $isunknown({rpt_last, rpt_data})))
         fail("unknown value on a stream control output");
@@ -783,10 +789,10 @@ module cqi_engine_tb;
       if (!rst_n_q && ch_tvalid && ch_tready) fail("channel beat accepted in compute reset");
       if (after > 0 && after < 4 && ch_tvalid && ch_tready) fail("channel beat accepted while reset is released");
       if (rpt_valid && collecting == 0 && after == 0) fail($sformatf("unexpected report word 0x%08h", rpt_data));
-      if (rpt_valid && low >= 3) fail("rpt_valid high in compute reset");
+      if (rpt_valid && !rst_n_q) fail($sformatf("rpt_valid high after a clk edge in compute reset, word 0x%08h",
+                                          rpt_data));
     end
     rst_after   <= after;
-    rst_low     <= low;
     rpt_valid_q <= rpt_valid;
     rpt_ready_q <= rpt_ready;
     rpt_data_q  <= rpt_data;
@@ -1012,16 +1018,15 @@ module cqi_engine_tb;
     status(value);
     if (!value[START_PENDING]) fail($sformatf("STATUS 0x%08h: START_PENDING low", value));
 
-    // The lock holds this write until the control reset drops it
-    acked = 1'b0;
-    fork
-      begin
-        logic [31:0] rdata;
-        reg_xfer(1'b1, ADDR_THRESH, 32'h1234_5678, rdata, acked, cycles);
-      end
-    join_none
-    repeat (30) @(negedge ctl_clk);
-    if (acked) fail("captured register written while a start is pending");
+    // The lock acknowledges this write at once and ignores it
+    setup_locked = 1'b1;
+    begin
+      logic [31:0] rdata;
+      reg_xfer(1'b1, ADDR_THRESH, 32'h1234_5678, rdata, acked, cycles);
+    end
+    if (!acked || cycles > 16) fail($sformatf("THRESH0 write with a start held: ack %b after %0d cycles", acked, cycles));
+    reg_check(ADDR_THRESH);
+    setup_locked = 1'b0;
     wait (beats_sent >= 120);
     @(negedge ctl_clk);
     #0.7;
@@ -1029,7 +1034,6 @@ module cqi_engine_tb;
 
     // First ctl_clk cycle after
     reg_check(ADDR_PASS_CFG);
-    if (acked) fail("held write landed across the control reset");
     check_registers();
     status(value);
     if (!value[BUSY] || value[START_PENDING] || (value & STICKY) != 0)
@@ -1069,8 +1073,6 @@ module cqi_engine_tb;
     bit          acked;
     int          cycles;
     int          pass_seq;
-    longint      ack_cycle;
-    longint      drain_cycle;
     load(A, "small");
     load(B, "small_alt");
     power_up();
@@ -1095,24 +1097,21 @@ module cqi_engine_tb;
     reg_check(ADDR_THRESH + 3);
     reg_write_prompt(ADDR_IRQ_EN, IRQ_DEFAULT);
 
-    // Held by the lock until capture
-    acked = 1'b0;
-    fork
-      begin
-        logic [31:0] rdata;
-        reg_xfer(1'b1, ADDR_THRESH + 2, 32'h0001_0001, rdata, acked, cycles);
-        ack_cycle = cycle;
-      end
-    join_none
+    // Acknowledged at once and ignored by the lock until capture
+    setup_locked = 1'b1;
+    begin
+      logic [31:0] rdata;
+      reg_xfer(1'b1, ADDR_THRESH + 2, 32'h0001_0001, rdata, acked, cycles);
+    end
+    if (!acked || cycles > 16) fail($sformatf("THRESH2 write with a start held: ack %b after %0d cycles", acked, cycles));
+    reg_check(ADDR_THRESH + 2);
     repeat (200) @(negedge ctl_clk);
-    if (acked) fail("THRESH2 written while a start is pending");
     if (words_seen != 0) fail("report moved while stalled");
     rpt_hold = 1'b0;
     wait (collecting == 0);
-    drain_cycle = last_cycle;
     seq_next++;
-    wait (acked);
-    if (ack_cycle <= drain_cycle) fail("held write acknowledged before the report drained");
+    wait_status(32'h1 << START_PENDING, 32'h0, 20, "held start captured", value);
+    setup_locked = 1'b0;
 
     // Second pass uses the setup of its start write
     pass_seq = seq_next;
@@ -1372,9 +1371,9 @@ module cqi_engine_tb;
   // Starts against resets, and a start behind a pending one
   task automatic test_start_races();
     logic [31:0] value;
-    bit          second_done;
-    longint      second_cycle;
-    longint      drain_cycle;
+    logic [31:0] rdata;
+    bit          acked;
+    int          cycles;
     real         offsets [7] = '{-3.3, -1.1, 0.0, 0.9, 2.3, 4.1, 7.7};
     real         ctl_offsets [6] = '{0.0, 2.3, 7.7, 11.9, 17.3, 23.1};
     load(A, "tiny");
@@ -1408,36 +1407,30 @@ module cqi_engine_tb;
     compute_reset(12.0);
     run_pass_started(A);
 
-    // A second start waits while one is pending
+    // A second start while one is held is acknowledged at once and ignored
     start_pass();
     feed(A, 0, 3, 0);
     start_pass();
-    second_done = 1'b0;
-    fork
-      begin
-        start_pass();
-        second_done  = 1'b1;
-        second_cycle = cycle;
-      end
-    join_none
-    repeat (60) @(negedge ctl_clk);
-    if (second_done) fail("second start acknowledged while a start is pending");
+    reg_xfer(1'b1, ADDR_CTRL, 32'h1, rdata, acked, cycles);
+    if (!acked || cycles > 16) fail($sformatf("second start with a start held: ack %b after %0d cycles", acked, cycles));
     fork
       feed(A, 3, n_beats(A) - 3, 0);
       collect(A, seq_next, 0);
     join
     seq_next++;
-    drain_cycle = last_cycle;
-    wait (second_done);
-    if (second_cycle <= drain_cycle) fail("second start acknowledged before the first pass drained");
-    for (int p = 0; p < 2; p++) begin
-      fork
-        feed(A, 0, n_beats(A), 0);
-        collect(A, seq_next, 0);
-      join
-      seq_next++;
-    end
-    wait_status(32'h3, 32'h0, 20, "after three passes", value);
+    fork
+      feed(A, 0, n_beats(A), 0);
+      collect(A, seq_next, 0);
+    join
+    seq_next++;
+    wait_status(32'h3, 32'h0, 20, "after two passes", value);
+    fork
+      feed(A, 0, 1, 0);
+      begin
+        expect_no_ready(300, "ignored second start");
+        stop_flows();
+      end
+    join
     clear_status();
 
     // Control reset just after a start write
@@ -1513,6 +1506,7 @@ module cqi_engine_tb;
     int    gap_pct;
     int    stall_pct;
     int    reset_pass;
+    logic [31:0] status_value;
     power_up();
     foreach (order[i]) order[i] = i;
     for (int i = 7; i > 0; i--) begin
@@ -1528,6 +1522,7 @@ module cqi_engine_tb;
       stall_pct = $urandom_range(0, 60);
       program_setup(A);
       start_pass();
+      wait_status(32'h1 << START_PENDING, 32'h0, 20, "start captured", status_value);
       pass_seq   = seq_next;
       traffic_on = 1'b1;
       fork
@@ -1597,42 +1592,631 @@ module cqi_engine_tb;
   endtask
 
   // ==========================================================================
-  // Main
+  // Pass ends, held starts and handshakes in reset
   // ==========================================================================
 
-  initial begin
-    real limit_ns;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    limit_ns = (test_name == "workload") ? 90000.0 : 40000.0;
+  int     watch_words = 0;
+  longint watch_first = -1;
+  longint watch_last  = -1;
+
+  // Report transfers at the ports, as numbers of clk rising edges, up to an edge or the word
+  // with rpt_last. A transfer is seen at the falling edge before it, so a word taken by the edge
+  // that a reset first samples still counts.
+  task automatic watch_report(input int slot, input int pass_seq, input longint stop_edge);
+    logic [31:0] expected;
+    collecting++;
+    watch_words = 0;
+    watch_first = -1;
+    watch_last  = -1;
+    while (cycle < stop_edge) begin
+      @(negedge clk);
+      if (rpt_valid && rpt_ready) begin
+        expected = report_word(slot, watch_words);
+        if (watch_words == 0) expected[15:8] = 8'(pass_seq);
+        if (watch_words >= n_report(slot))
+          fail($sformatf("%s: word %0d 0x%08h beyond the report", case_name[slot], watch_words, rpt_data));
+        else if (rpt_data !== expected)
+          fail($sformatf("%s word %0d: 0x%08h, expected 0x%08h", case_name[slot], watch_words, rpt_data, expected));
+        if (rpt_last !== (watch_words == n_report(slot) - 1))
+          fail($sformatf("%s word %0d: rpt_last %b", case_name[slot], watch_words, rpt_last));
+        if (watch_first < 0) watch_first = cycle + 1;
+        watch_last = cycle + 1;
+        watch_words++;
+        if (rpt_last) break;
+      end
+    end
+    @(negedge clk);
+    collecting--;
+  endtask
+
+  // Pass started with its first beat already offered, so that the beat is taken at a fixed
+  // distance from the capture. Returns the rising edge that takes it.
+  task automatic start_with_beat(input int slot, output longint beat_edge);
+    fork
+      feed(slot, 0, n_beats(slot), 0);
+    join_none
+    start_pass();
+    wait (beats_sent > 0);
+    beat_edge = first_cycle;
+  endtask
+
+  // Started pass in RUN with its start captured
+  task automatic start_running(input string what);
+    logic [31:0] value;
+    start_pass();
+    wait_status(32'h3, 32'h1, 20, {what, " running"}, value);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ABORT against the report
+  // --------------------------------------------------------------------------
+
+  // Stalled header, then a sweep of the ABORT over the report
+  task automatic test_report_abort();
+    logic [31:0] value;
+    logic [31:0] header;
+    int          pass_seq;
+    bit          withdrawn;
+    load(A, "single");
+    power_up();
+
+    // Header on offer with rpt_ready low, ABORT ten cycles after it rises
+    program_setup(A);
+    clear_status();
+    start_pass();
+    pass_seq = seq_next;
+    rpt_hold = 1'b1;
+    fork
+      feed(A, 0, n_beats(A), 0);
+      collect(A, pass_seq, 0);
+    join_none
+    wait (rpt_valid);
+    @(negedge clk);
+    header = rpt_data;
+    if (header !== 32'hC101_0000) fail($sformatf("stalled header 0x%08h, expected 0xC1010000", header));
+    repeat (10) @(negedge clk);
+    reg_write(ADDR_CTRL, 32'h2);
+    withdrawn = 1'b0;
+    repeat (300) begin
+      @(negedge clk);
+      if (!rpt_valid || rpt_data !== header) begin
+        withdrawn = 1'b1;
+        break;
+      end
+    end
+    if (withdrawn) begin
+      fail($sformatf("stalled header withdrawn after ABORT: rpt_valid %b, rpt_data 0x%08h", rpt_valid, rpt_data));
+      stop_flows();
+      rpt_hold = 1'b0;
+      wait (collecting == 0);
+      status(value);
+      note($sformatf("STATUS 0x%08h after the withdrawn header", value));
+      return;
+    end
+    rpt_hold = 1'b0;
+    wait (collecting == 0);
+    seq_next++;
+    finish_pass(A, pass_seq);
+    run_pass(A, 0, 0);
+
+    report_sweep();
+  endtask
+
+  // One pass per point, the ABORT written one clk cycle later at each, from 14 cycles before the
+  // first report word on. The distance from the first beat to the report drifts from pass to pass,
+  // so it is taken from the last whole report. Every report is whole or absent.
+  task automatic report_sweep();
+    logic [31:0] value;
+    longint      beat_edge;
+    longint      write_edge;
+    longint      sample_edge;
+    int          latency;
+    int          whole;
+    int          absent;
+    int          mid_report;
+    int          pass_count;
+    string       outcomes;
+    string       positions;
+    load(B, "abort_sweep");
+    program_setup(B);
+    clear_status();
+
+    // Calibration pass
+    start_with_beat(B, beat_edge);
+    watch_report(B, seq_next, beat_edge + 2000);
+    seq_next++;
+    if (watch_words != n_report(B)) begin
+      fail($sformatf("calibration pass sent %0d words", watch_words));
+      return;
+    end
+    latency = int'(watch_first - beat_edge);
+    wait_status(32'h1 << DONE, 32'h1 << DONE, 40, "calibration pass DONE", value);
+    clear_status();
+    pass_count = seq_next;
+
+    whole      = 0;
+    absent     = 0;
+    mid_report = 0;
+    outcomes   = "";
+    positions  = "";
+    for (int point = 0; point < 36; point++) begin
+      start_with_beat(B, beat_edge);
+
+      // The request is sampled two to seven rising edges after it is written
+      write_edge  = beat_edge + latency + point - 14 - 4;
+      sample_edge = -1;
+      fork
+        begin
+          while (cycle < write_edge) @(negedge clk);
+          reg_write(ADDR_CTRL, 32'h2);
+        end
+        begin
+          wait (reg_req);
+          @(posedge ctl_clk);
+          @(posedge clk);
+          @(negedge clk);
+          sample_edge = cycle;
+        end
+        watch_report(B, seq_next, beat_edge + latency + 400);
+      join
+
+      // DONE and ABORTED cross as events, a few ctl_clk cycles behind the BUSY level
+      repeat (12) @(negedge ctl_clk);
+      wait_status(32'h3, 32'h0, 40, "sweep pass ended", value);
+      if (watch_words == n_report(B)) begin
+        outcomes  = {outcomes, "W"};
+        positions = {positions, $sformatf(" %0d", sample_edge - watch_first)};
+        whole++;
+        if (sample_edge >= watch_first && sample_edge <= watch_last + 1) mid_report++;
+        if ((value & STICKY) !== (32'h1 << DONE))
+          fail($sformatf("point %0d: whole report, STATUS 0x%08h, expected DONE alone", point, value));
+        latency = int'(watch_first - beat_edge);
+        seq_next++;
+        pass_count = seq_next;
+      end
+      else if (watch_words == 0) begin
+        outcomes  = {outcomes, "-"};
+        positions = {positions, $sformatf(" (%0d)", sample_edge - beat_edge - latency)};
+        absent++;
+        if ((value & STICKY) !== (32'h1 << ABORTED))
+          fail($sformatf("point %0d: no report, STATUS 0x%08h, expected ABORTED alone", point, value));
+      end
+      else begin
+        outcomes  = {outcomes, "x"};
+        positions = {positions, $sformatf(" %0d", sample_edge - watch_first)};
+        fail($sformatf("point %0d: report cut after %0d of %0d words, STATUS 0x%08h", point, watch_words,
+                       n_report(B), value));
+      end
+      reg_read(ADDR_PASS_COUNT, value);
+      if (value[7:0] !== 8'(pass_count))
+        fail($sformatf("point %0d: PASS_COUNT %0d, expected %0d", point, value[7:0], pass_count));
+      clear_status();
+    end
+    note($sformatf("ABORT sweep, W whole, - absent, x cut: %s", outcomes));
+    note($sformatf("ABORT sampled at these rising edges from the first word (predicted where absent):%s",
+                   positions));
+    if (whole == 0 || absent == 0 || mid_report == 0)
+      fail($sformatf("sweep too narrow: %0d whole, %0d absent, %0d sampled during a report", whole, absent, mid_report));
+    run_pass(B, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Handshake outputs in reset
+  // --------------------------------------------------------------------------
+
+  // A request and a control reset sampled first by the same edge: no acknowledge
+  task automatic ack_against_reset(input real request_ns, input real reset_ns, input real width_ns, input bit we);
+    int          seen;
+    logic [31:0] data;
+    while (port_owned) @(negedge ctl_clk);
+    port_owned = 1'b1;
+    seen       = 0;
+    data       = '0;
+    @(posedge ctl_clk);
+    #(request_ns);
+    reg_req   = 1'b1;
+    reg_we    = we;
+    reg_addr  = we ? ADDR_IRQ_EN : ADDR_ID;
+    reg_wdata = we ? 32'h0000_007C : 32'h0;
+    #(reset_ns - request_ns);
+    ctl_rst_n = 1'b0;
     fork
       begin
-        #(limit_ns);
-        fail($sformatf("watchdog at %0.0f ns: %0d beats and %0d report words into the last pass",
-                       limit_ns, beats_sent, words_seen));
-        $display("BENCH FAIL");
-        $finish;
+        #(width_ns);
+        ctl_rst_n = 1'b1;
       end
     join_none
 
-    case (test_name)
-      "workload":      test_workload();
-      "compute_reset": test_compute_reset();
-      "control_reset": test_control_reset();
-      "backpressure":  test_backpressure();
-      "setup_writes":  test_setup_writes();
-      "framing":       test_framing();
-      "small_setups":  test_small_setups();
-      "abort":         test_abort();
-      "ranks":         test_ranks();
-      "gate_wake":     test_gate_wake();
-      "start_races":   test_start_races();
-      "random":        test_random();
-      default:         fail({"unknown test ", test_name});
-    endcase
+    // From the edge that samples both, through the reset
+    @(posedge ctl_clk);
+    for (int c = 0; c < 8; c++) begin
+      #0.3;
+      if (reg_ack) begin
+        seen++;
+        data = reg_rdata;
+      end
+      @(negedge ctl_clk);
+      if (reg_ack) seen++;
+      if (c == 0) begin
+        reg_req   = 1'b0;
+        reg_we    = 1'b0;
+        reg_addr  = 8'($urandom);
+        reg_wdata = $urandom;
+      end
+      @(posedge ctl_clk);
+    end
+    if (seen > 0)
+      fail($sformatf("%s at +%0.1f ns, control reset at +%0.1f ns: reg_ack high in reset (%0d samples, reg_rdata 0x%08h)",
+                     we ? "write" : "read", request_ns, reset_ns, seen, data));
+    wait (ctl_rst_n);
+    repeat (4) @(negedge ctl_clk);
+    reset_shadow();
+    port_owned = 1'b0;
+    reg_check(ADDR_IRQ_EN);
+    reg_check(ADDR_ID);
+    reg_write(ADDR_IRQ_EN, IRQ_DEFAULT);
+  endtask
 
-    repeat (20) @(negedge clk);
+  task automatic test_reset_handshake();
+    real request_at [6] = '{0.1, 0.1, 0.2, 1.9, 3.5, 0.6};
+    real reset_at [6]   = '{2.0, 0.3, 3.8, 2.1, 3.7, 3.1};
+    real widths [6]     = '{12.0, 13.3, 16.0, 12.7, 14.9, 15.5};
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          late;
+    int          offered;
+    load(B, "abort_sweep");
+    power_up();
+
+    // reg_ack, reads and writes
+    foreach (request_at[i]) begin
+      ack_against_reset(request_at[i], reset_at[i], widths[i], 1'b0);
+      ack_against_reset(request_at[i], reset_at[i], widths[(i + 3) % 6], 1'b1);
+    end
+
+    // rpt_valid, with a compute reset first sampled at the transfer of word k
+    program_setup(B);
+    for (int k = 0; k < n_report(B) - 1; k++) begin
+      clear_status();
+      start_running("reset in the report");
+      fork
+        feed(B, 0, n_beats(B), 0);
+      join_none
+      collecting++;
+      offered = 0;
+      while (offered <= k) begin
+        @(negedge clk);
+        if (rpt_valid && rpt_ready) begin
+          expected = report_word(B, offered);
+          if (offered == 0) expected[15:8] = 8'(seq_next);
+          if (rpt_data !== expected) fail($sformatf("word %0d: 0x%08h, expected 0x%08h", offered, rpt_data, expected));
+          offered++;
+        end
+      end
+      #0.1;
+      rst_n = 1'b0;
+      late  = 0;
+      repeat (12) begin
+        @(negedge clk);
+        if (rpt_valid) late++;
+      end
+      #(4.0 + 0.7 * k);
+      rst_n    = 1'b1;
+      seq_next = 0;
+      collecting--;
+      if (late > 0) fail($sformatf("reset at the transfer of word %0d: rpt_valid high %0d cycles after it", k, late));
+      wait_status(32'h1 << ABORTED, 32'h1 << ABORTED, 20, "ABORTED by a reset in the report", value);
+      if (value[DONE] || value[BUSY]) fail($sformatf("reset at the transfer of word %0d: STATUS 0x%08h", k, value));
+      if (!feed_done) stop_flows();
+    end
+    clear_status();
+    run_pass(B, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Accesses while a start is held
+  // --------------------------------------------------------------------------
+
+  // Pass A waits for TH 1 for ever, start B is held behind it
+  task automatic hold_start_behind(input int slot);
+    logic [31:0] value;
+    power_up();
+    program_setup(slot);
+    clear_status();
+    start_running("pass A");
+    feed(slot, 0, 3, 0);
+    start_pass();
+    status(value);
+    if (!value[BUSY] || !value[START_PENDING]) fail($sformatf("STATUS 0x%08h with start B held", value));
+    setup_locked = 1'b1;
+  endtask
+
+  // ABORT ends A, then B runs on the setup of its start write
+  task automatic abort_and_run_held(input int slot);
+    logic [31:0] value;
+    reg_write(ADDR_CTRL, 32'h2);
+    wait_status(32'h1 << ABORTED, 32'h1 << ABORTED, 20, "pass A ABORTED", value);
+    if (value[DONE]) fail($sformatf("STATUS 0x%08h after ABORT of pass A", value));
+    wait_status(32'h1 << START_PENDING, 32'h0, 20, "start B captured", value);
+    setup_locked = 1'b0;
+    if (!value[BUSY]) fail($sformatf("STATUS 0x%08h: start B did not run", value));
+    clear_status();
+    fork
+      feed(slot, 0, n_beats(slot), 0);
+      collect(slot, seq_next, 0);
+    join
+    seq_next++;
+    finish_pass(slot, seq_next - 1);
+  endtask
+
+  task automatic test_held_start();
+    logic [31:0] rdata;
+    bit          acked;
+    int          cycles;
+    load(A, "held_start");
+
+    // Captured register write
+    hold_start_behind(A);
+    reg_xfer(1'b1, ADDR_SIGMA2, 32'h0000_2000, rdata, acked, cycles, 1000);
+    if (!acked) begin
+      fail("SIGMA2 write with a start held not acknowledged in 1000 ctl_clk cycles");
+      return;
+    end
+    if (cycles > 16) fail($sformatf("SIGMA2 write with a start held acknowledged after %0d cycles", cycles));
+    reg_check(ADDR_SIGMA2);
+    abort_and_run_held(A);
+    reg_check(ADDR_SIGMA2);
+    check_registers();
+
+    // Further START
+    hold_start_behind(A);
+    reg_xfer(1'b1, ADDR_CTRL, 32'h1, rdata, acked, cycles, 1000);
+    if (!acked) begin
+      fail("START with a start held not acknowledged in 1000 ctl_clk cycles");
+      return;
+    end
+    if (cycles > 16) fail($sformatf("START with a start held acknowledged after %0d cycles", cycles));
+    abort_and_run_held(A);
+    status(rdata);
+    if (rdata[BUSY] || rdata[START_PENDING]) fail($sformatf("STATUS 0x%08h: the further START ran", rdata));
+    fork
+      feed(A, 0, 1, 0);
+      begin
+        expect_no_ready(300, "further START ignored");
+        stop_flows();
+      end
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Spatial differential
+  // --------------------------------------------------------------------------
+
+  // CQI1 8 against CQI2 15 is -7, coded 4 (-4 or less)
+  task automatic test_spatial_sign();
+    load(A, "spatial_sign");
+    power_up();
+    if (report_word(A, 1) !== 32'h0001_0CF8)
+      fail($sformatf("case spatial_sign holds wideband word 0x%08h, expected 0x00010CF8", report_word(A, 1)));
+    run_pass(A, 0, 0);
+    if (report_seen[1] !== 32'h0001_0CF8)
+      fail($sformatf("wideband word 0x%08h, expected 0x00010CF8 (spatial code %0d, expected 4)",
+                     report_seen[1], report_seen[1][10:8]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Compute reset just after a pass
+  // --------------------------------------------------------------------------
+
+  task automatic both_resets();
+    rst_n     = 1'b0;
+    ctl_rst_n = 1'b0;
+    idle_channel();
+    repeat (4) @(negedge ctl_clk);
+    rst_n     = 1'b1;
+    ctl_rst_n = 1'b1;
+    seq_next  = 0;
+    reset_shadow();
+    repeat (4) @(negedge ctl_clk);
+    reg_write(ADDR_IRQ_EN, IRQ_DEFAULT);
+  endtask
+
+  // Compute reset first sampled N rising edges after the last report word
+  task automatic test_reset_after_pass();
+    real         phases [5] = '{0.05, 0.25, 0.45, 0.65, 0.84};
+    real         widths [7] = '{12.0, 12.6, 13.3, 14.0, 14.8, 15.5, 16.0};
+    logic [31:0] value;
+    logic [31:0] due;
+    longint      reset_edge;
+    load(A, "lost_tone");
+    power_up();
+
+    due = (32'h1 << DONE) | (32'h1 << TAG_ERR);
+    for (int n = 0; n < 28; n++) begin
+      both_resets();
+      program_setup(A);
+      start_running("pass before the reset");
+      repeat ((3 * n) % 7) @(negedge clk);
+
+      // rpt_last rises at the edge before the one that takes the last word
+      fork
+        feed(A, 0, n_beats(A), 0);
+        watch_report(A, 0, cycle + 4000);
+        begin
+          wait (rpt_valid && rpt_last);
+          #((n + 1) * period_ns - phases[n % 5]);
+          rst_n = 1'b0;
+          fork
+            begin
+              #(widths[n % 7]);
+              rst_n = 1'b1;
+            end
+          join_none
+          @(posedge clk);
+          @(negedge clk);
+          reset_edge = cycle;
+        end
+      join
+      wait (rst_n);
+      if (watch_words != n_report(A) || reset_edge - watch_last != n)
+        fail($sformatf("N=%0d: %0d words, reset first sampled %0d edges after the last", n, watch_words,
+                       reset_edge - watch_last));
+      #400.0;
+      status(value);
+      if ((value & 32'h7F) !== due)
+        fail($sformatf("N=%0d: STATUS 0x%08h, expected 0x%08h (DONE and TAG_ERR)", n, value, due));
+      reg_read(ADDR_PASS_COUNT, value);
+      if (value[7:0] !== 8'd1) fail($sformatf("N=%0d: PASS_COUNT %0d, expected 1", n, value[7:0]));
+      reg_read(ADDR_DROP_COUNT, value);
+      if (value[11:0] !== 12'd1) fail($sformatf("N=%0d: DROP_COUNT %0d, expected 1", n, value[11:0]));
+      reg_check(ADDR_PASS_CFG);
+      reg_check(ADDR_HYP_CFG);
+    end
+    seq_next = 0;
+
+    frame_error_before_reset();
+    held_start_reset();
+  endtask
+
+  // One-beat frame of TH 0 in a running pass, compute reset first sampled K edges after its
+  // transfer. The ingress registers the length error two edges after the last beat, so at
+  // K = 0 and 1 the reset discards the frame and only ABORTED is expected.
+  task automatic frame_error_before_reset();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [159:0] beat;
+    real         lead;
+    clear_status();
+    for (int k = 0; k < 9; k++) begin
+      start_running("pass with a one-beat frame");
+      beat = beat_line(A, 0);
+      @(negedge clk);
+      ch_tvalid = 1'b1;
+      ch_tdata  = beat[127:0];
+      ch_tuser  = 16'h0;
+      ch_tlast  = 1'b1;
+      while (!ch_tready) @(negedge clk);
+      lead = 0.05 + 0.09 * k;
+      fork
+        begin
+          #(clk_low_ns - lead + k * period_ns);
+          rst_n = 1'b0;
+          #(12.0 + 0.5 * k);
+          rst_n = 1'b1;
+        end
+        begin
+          @(negedge clk);
+          idle_channel();
+        end
+      join
+      seq_next = 0;
+      #400.0;
+      status(value);
+      expected = (32'(k >= 2) << FRAME_ERR) | (32'h1 << ABORTED);
+      if ((value & 32'h7F) !== expected)
+        fail($sformatf("K=%0d: STATUS 0x%08h, expected 0x%08h", k, value, expected));
+      clear_status();
+    end
+  endtask
+
+  // Compute reset with a start held: ABORTED, the lock cleared
+  task automatic held_start_reset();
+    logic [31:0] value;
+    start_running("pass A");
+    feed(A, 0, 3, 0);
+    start_pass();
+    status(value);
+    if (!value[BUSY] || !value[START_PENDING]) fail($sformatf("STATUS 0x%08h with a start held", value));
+    rst_n = 1'b0;
+    #13.5;
+    rst_n    = 1'b1;
+    seq_next = 0;
+    #400.0;
+    status(value);
+    if ((value & 32'h7F) !== ((32'h1 << ABORTED) | (32'h1 << TAG_ERR)))
+      fail($sformatf("STATUS 0x%08h after a compute reset with a start held, expected 0x28", value));
+    reg_write_prompt(ADDR_SIGMA2, 32'h0000_0123);
+    reg_check(ADDR_SIGMA2);
+    reg_write_prompt(ADDR_SIGMA2, reg_line(A, 1)[31:0]);
+    clear_status();
+    run_pass(A, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  function automatic real time_limit(input string name);
+    case (name)
+      "workload":         return 90000.0;
+      "reset_after_pass": return 80000.0;
+      default:            return 40000.0;
+    endcase
+  endfunction
+
+  real deadline_ns = 0.0;
+
+  // A run lists one test or several, comma-separated; each starts from its own power-up
+  initial begin
+    string list;
+    string names [$];
+    int    mark;
+    int    errors_before;
+    list = test_name;
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    mark = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(mark, i - 1));
+        mark = i + 1;
+      end
+    end
+    fork
+      forever begin
+        #(100.0);
+        if (deadline_ns > 0.0 && $realtime > deadline_ns) begin
+          $display("BENCH FAIL [%s] t=%0.3f ns: watchdog, %0d beats and %0d report words into the last pass",
+                   test_name, $realtime, beats_sent, words_seen);
+          $finish;
+        end
+      end
+    join_none
+
+    foreach (names[i]) begin
+      test_name     = names[i];
+      deadline_ns   = $realtime + time_limit(test_name);
+      errors_before = errors;
+      rpt_hold      = 1'b0;
+      rpt_ready     = 1'b1;
+      pause_mode    = 0;
+      setup_locked  = 1'b0;
+      case (test_name)
+        "workload":         test_workload();
+        "compute_reset":    test_compute_reset();
+        "control_reset":    test_control_reset();
+        "backpressure":     test_backpressure();
+        "setup_writes":     test_setup_writes();
+        "framing":          test_framing();
+        "small_setups":     test_small_setups();
+        "abort":            test_abort();
+        "ranks":            test_ranks();
+        "gate_wake":        test_gate_wake();
+        "start_races":      test_start_races();
+        "random":           test_random();
+        "report_abort":     test_report_abort();
+        "reset_handshake":  test_reset_handshake();
+        "held_start":       test_held_start();
+        "spatial_sign":     test_spatial_sign();
+        "reset_after_pass": test_reset_after_pass();
+        default:            fail({"unknown test ", test_name});
+      endcase
+      repeat (20) @(negedge clk);
+      if (errors == errors_before) $display("[%s] test passed at t=%0.3f ns", test_name, $realtime);
+      else $display("[%s] test failed with %0d errors", test_name, errors - errors_before);
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

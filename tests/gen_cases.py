@@ -476,6 +476,7 @@ def build_all():
     build_probes(reports)
     build_round_zero(reports)
     build_sigma0(reports)
+    build_sign_and_ends(reports)
     return reports
 
 
@@ -958,6 +959,52 @@ def build_sigma0(reports):
                         note="SIGMA2 1, started first with SIGMA2 0 and refused")
     assert report != model.run_pass(other, words)
     reports["bad_sigma0"] = report
+
+
+# ============================================================================
+# Spatial sign, pass ends and held starts
+# ============================================================================
+
+def build_sign_and_ends(reports):
+    """A negative spatial differential on a diagonal channel, a report swept by ABORT, a pass
+    that loses its first tone, and a held start whose report depends on SIGMA2. Apart from the
+    first, the hypotheses have one codeword, so that their reports do not hang on the sign."""
+    rng = random.Random(20261226)
+
+    # Rank 2, N1 = 1, QPSK over 256QAM: CQI1 8 and CQI2 15 give code 4 (-4 or less)
+    sign_hyp = model.Hypothesis(rank=2, n1=1, perm=(0, 1, 2, 3), mod1=0, mod2=3)
+    assert sign_hyp.word() == 0xCE41
+    sign = model.PassSetup(num_tones=1, num_hyp=1, sb_size=1, sigma2=1, hypotheses=[sign_hyp])
+    diagonal = [[(2047 if row == col else 0, 0) for col in range(4)] for row in range(4)]
+    report = write_case("spatial_sign", sign, clean_beats(sign, [model.pack_channel(diagonal)]),
+                        note="diagonal channel, CQI1 8 and CQI2 15")
+    assert report[1] == 0x00010CF8
+    reports["spatial_sign"] = report
+
+    sweep_hyps = [model.Hypothesis(rank=4, n1=4, perm=(1, 3, 0, 2), mod1=2),
+                  model.Hypothesis(rank=3, n1=3, perm=(2, 0, 1, 3), mod1=1)]
+    sweep = model.PassSetup(num_tones=3, num_hyp=2, sb_size=3, sigma2=0x1200, hypotheses=sweep_hyps)
+    reports["abort_sweep"] = write_case("abort_sweep", sweep,
+                                        clean_beats(sweep, random_words(rng, sweep.num_th)),
+                                        note="3 tones, 2 hypotheses, one subband")
+
+    lost = model.PassSetup(num_tones=3, num_hyp=1, sb_size=1, sigma2=0x0A00,
+                           hypotheses=[model.Hypothesis(rank=2, n1=2, perm=(3, 1, 2, 0), mod1=3)])
+    lost_words = random_words(rng, lost.num_th)
+    lost_beats = frame(lost_words[1], 1, 0) + frame(lost_words[2], 2, 0)
+    reports["lost_tone"] = write_case("lost_tone", lost, lost_beats, note="tones 1 and 2, tone 0 dropped")
+    _, void, frame_err, tag_err, _ = ingress(lost, lost_beats)
+    assert void == {0} and tag_err and not frame_err
+
+    # Small channels, so that a SIGMA2 of 0x2000 in place of 0x0800 moves the report
+    held = model.PassSetup(num_tones=2, num_hyp=1, sb_size=1, sigma2=0x0800,
+                           hypotheses=[model.Hypothesis(rank=2, n1=2, perm=(0, 1, 2, 3), mod1=3)])
+    held_words = random_words(rng, held.num_th, low=40.0, high=80.0)
+    report = write_case("held_start", held, clean_beats(held, held_words),
+                        note="2 tones, 1 hypothesis, SIGMA2 0x0800")
+    other = model.PassSetup(num_tones=2, num_hyp=1, sb_size=1, sigma2=0x2000, hypotheses=held.hypotheses)
+    assert report != model.run_pass(other, held_words)
+    reports["held_start"] = report
 
 
 def check_invalid(name, writes):

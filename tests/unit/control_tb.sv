@@ -62,7 +62,7 @@ module control_tb;
     logic         setup_err_toggle;
     logic         aborted_toggle;
     logic [11:0]  done_drop_count;
-    logic [7:0]   pass_count;
+    logic [7:0]   done_pass_count;
 
     logic         ingress_done  = 1'b0;
     logic         ingress_end   = 1'b0;
@@ -78,6 +78,7 @@ module control_tb;
     logic         pass_run;
     logic         quant_start;
     logic         flush;
+    logic [7:0]   pass_seq;
     logic [8:0]   num_tones;
     logic [3:0]   num_hyp;
     logic [4:0]   sb_size;
@@ -126,7 +127,7 @@ module control_tb;
         .setup_err_toggle (setup_err_toggle),
         .aborted_toggle   (aborted_toggle),
         .done_drop_count  (done_drop_count),
-        .done_pass_count  (pass_count)
+        .done_pass_count  (done_pass_count)
     );
 
     pass_ctrl u_pass (
@@ -150,7 +151,7 @@ module control_tb;
         .setup_err_toggle (setup_err_toggle),
         .aborted_toggle   (aborted_toggle),
         .done_drop_count  (done_drop_count),
-        .pass_count       (pass_count),
+        .done_pass_count  (done_pass_count),
         .ingress_done     (ingress_done),
         .ingress_drop_count (void_total),
         .frame_err        (frame_err),
@@ -162,6 +163,7 @@ module control_tb;
         .pass_run         (pass_run),
         .quant_start      (quant_start),
         .flush            (flush),
+        .pass_seq         (pass_seq),
         .num_tones        (num_tones),
         .num_hyp          (num_hyp),
         .sb_size          (sb_size),
@@ -243,11 +245,24 @@ module control_tb;
     end
 
     // Acknowledge lasts one cycle, never in control reset, and carries no
-    // write data. A START is acknowledged only after compute accepted it.
+    // write data. A START that takes effect is acknowledged only after
+    // compute accepted it, and one met by a held start makes no handshake.
     logic ack_last         = 1'b0;
     logic req_last         = 1'b0;
+    logic held_at_request  = 1'b0;
     int   ack_count        = 0;
     int   rises_at_request = 0;
+
+    // The port decides at the edge after the request rises, so the held
+    // start is sampled at the falling edge before it
+    logic req_last_fall = 1'b0;
+
+    always @(negedge ctl_clk) begin
+        if (reg_req & ~req_last_fall) begin
+            held_at_request = u_regs.start_pending;
+        end
+        req_last_fall = reg_req;
+    end
 
     always @(posedge ctl_clk) begin
         #0.1;
@@ -261,8 +276,11 @@ module control_tb;
             if (reg_we) begin
                 check_eq("write ack carries zero data", reg_rdata, 32'd0);
             end
-            if (reg_we & (reg_addr == CTRL) & reg_wdata[0]) begin
+            if (reg_we & (reg_addr == CTRL) & reg_wdata[0] & ~held_at_request) begin
                 check_eq("START acked after compute accepted", 32'(ack_rises > rises_at_request), 32'd1);
+            end
+            if (reg_we & (reg_addr == CTRL) & reg_wdata[0] & held_at_request) begin
+                check_eq("held START makes no handshake", 32'(ack_rises - rises_at_request), 32'd0);
             end
         end
         ack_last = reg_ack;
@@ -391,10 +409,13 @@ module control_tb;
     // Setup of two tones, one hypothesis, one tone a subband
     localparam logic [31:0] SMALL_CFG = {3'b0, 5'd1, 4'b0, 4'd1, 7'b0, 9'd2};
 
+    // Returns once the capture has cleared START_PENDING, since a START
+    // written before that is ignored
     task automatic start_small_pass();
         reg_write(PASS_CFG, SMALL_CFG);
         reg_write(CTRL, 32'h1);
         wait_run();
+        wait_ctl(6);
     endtask
 
     // ------------------------------------------------------------------------
@@ -483,92 +504,137 @@ module control_tb;
         status_bit("DONE cleared by W1C", ST_DONE, 1'b0);
     endtask
 
-    // The setup lock holds captured registers but serves reads and other
-    // registers, and a second START waits while the first is pending
+    // Write answered in the earliest cycle and ignored, as under the setup lock
+    task automatic write_ignored(input string label, input logic [7:0] addr,
+                                 input logic [31:0] wdata);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] rdata;
+        int          waited;
+        reg_read(addr, old_value);
+        reg_access(1'b1, addr, wdata, rdata, 20, waited);
+        check_eq({label, " acked at once"}, 32'(waited), 32'd1);
+        reg_read(addr, new_value);
+        check_eq({label, " ignored"}, new_value, old_value);
+    endtask
+
+    // While a start is held, captured-register writes and a START are
+    // answered at once and ignored, and reads and other registers are served
     task automatic test_pending_and_lock();
         logic [31:0] rdata;
         int          waited;
+        int          flushes_before;
         int          starts_before;
-        int          acks_before;
+        int          rises_before;
 
         start_small_pass();
         drain_pass(0);
         reg_write(SIGMA2, 32'h0000_0777);
+        read_check("write with no start held lands", SIGMA2, 32'h0000_0777);
+        check_eq("running pass keeps its SIGMA2", 32'(sigma2), 32'h12_3456);
         reg_write(CTRL, 32'h1);
         status_bit("START_PENDING while pass drains", ST_PENDING, 1'b1);
         check_eq("pending held in compute", 32'(u_pass.start_pending), 32'd1);
         read_check("locked register still reads", SIGMA2, 32'h0000_0777);
+        reg_write(IRQ_EN, 32'h4);
+        read_check("IRQ_EN written under the lock", IRQ_EN, 32'h4);
         reg_write(IRQ_EN, 32'h0);
 
+        // Every captured register
         starts_before = start_count;
-        acks_before   = ack_count;
-        fork
-            begin
-                reg_access(1'b1, SIGMA2, 32'h0000_0999, rdata, 400, waited);
-            end
-            begin
-                wait_ctl(40);
-                check_eq("captured register write withheld", 32'(ack_count - acks_before), 32'd0);
-                egress_empty = 1'b0;
-                finish_pass();
-                wait_clk(30);
-                check_eq("capture waits for the egress", 32'(start_count - starts_before), 32'd0);
-                egress_empty = 1'b1;
-            end
-        join
-        check_eq("locked write acked after capture", 32'(waited > 40), 32'd1);
-        wait_run();
-        check_eq("pending start captured", 32'(start_count - starts_before), 32'd1);
-        check_eq("capture took the locked value", 32'(sigma2), 32'h777);
-        read_check("write landed after capture", SIGMA2, 32'h0000_0999);
+        rises_before  = ack_rises;
+        write_ignored("locked PASS_CFG", PASS_CFG, {3'b0, 5'd3, 4'b0, 4'd5, 7'b0, 9'd7});
+        write_ignored("locked SIGMA2", SIGMA2, 32'h0000_0999);
+        for (int n = 0; n < 8; n++) begin
+            write_ignored($sformatf("locked THRESH%0d", n), THRESH0 + 8'(n),
+                          32'h1357_2468 + 32'(n));
+        end
+        for (int h = 0; h < 12; h++) begin
+            write_ignored($sformatf("locked HYP_CFG%0d", h), HYP_CFG0 + 8'(h),
+                          32'h0000_1234 + 32'(h));
+        end
 
+        // A further START, alone and with an ABORT that comes after the
+        // quantizer has started and so has no effect
+        flushes_before = flush_count;
+        reg_access(1'b1, CTRL, 32'h1, rdata, 20, waited);
+        check_eq("further START acked at once", 32'(waited), 32'd1);
+        reg_access(1'b1, CTRL, 32'h3, rdata, 20, waited);
+        check_eq("further START and ABORT acked at once", 32'(waited), 32'd1);
+        wait_ctl(8);
+        check_eq("late ABORT does not flush", 32'(flush_count - flushes_before), 32'd0);
+        status_bit("late ABORT sets nothing", ST_ABORTED, 1'b0);
+        status_bit("START_PENDING kept by further START", ST_PENDING, 1'b1);
+        check_eq("locked accesses make no handshake", 32'(ack_rises - rises_before), 32'd0);
+        check_eq("locked accesses start nothing", 32'(start_count - starts_before), 32'd0);
+
+        egress_empty = 1'b0;
+        finish_pass();
+        wait_clk(30);
+        check_eq("capture waits for the egress", 32'(start_count - starts_before), 32'd0);
+        egress_empty = 1'b1;
+        wait_run();
+        wait_ctl(6);
+        check_eq("pending start captured", 32'(start_count - starts_before), 32'd1);
+        check_eq("capture took the value at START", 32'(sigma2), 32'h777);
+        check_eq("capture took PASS_CFG at START", 32'(num_tones), 32'd2);
+        status_bit("START_PENDING cleared by its capture", ST_PENDING, 1'b0);
+        read_check("ignored write left no trace", SIGMA2, 32'h0000_0777);
+
+        // Lock released by the capture
+        reg_write(SIGMA2, 32'h0000_0999);
+        read_check("write lands after capture", SIGMA2, 32'h0000_0999);
+
+        drain_pass(0);
+        finish_pass();
+        wait_ctl(20);
+        check_eq("ignored START runs no pass", 32'(start_count - starts_before), 32'd1);
+        status_bit("no start after the ignored one", ST_BUSY, 1'b0);
+
+        // Pass running with a start held, for the abort test
+        start_small_pass();
         reg_write(CTRL, 32'h1);
         status_bit("START_PENDING behind running pass", ST_PENDING, 1'b1);
-        acks_before = ack_count;
-        fork
-            begin
-                reg_access(1'b1, CTRL, 32'h1, rdata, 600, waited);
-            end
-            begin
-                wait_ctl(40);
-                check_eq("second START withheld", 32'(ack_count - acks_before), 32'd0);
-                drain_pass(0);
-                finish_pass();
-            end
-        join
-        check_eq("second START acked after the first is captured", 32'(waited > 40), 32'd1);
-        wait_run();
-        check_eq("both starts ran", 32'(start_count - starts_before), 32'd2);
-        status_bit("third start pending", ST_PENDING, 1'b1);
     endtask
 
-    // START and ABORT in one write abort the running pass, keep the held
-    // start, and request a new start behind it
+    // START and ABORT in one write: with a start held the ABORT acts and the
+    // START is ignored, and with none held the START runs after the abort
     task automatic test_abort();
-        int flushes_before;
-        int starts_before;
+        logic [31:0] rdata;
+        int          waited;
+        int          flushes_before;
+        int          starts_before;
 
         reg_write(STATUS, 32'h7C);
         flushes_before = flush_count;
         starts_before  = start_count;
-        reg_write(CTRL, 32'h3);
+        reg_access(1'b1, CTRL, 32'h3, rdata, 20, waited);
+        check_eq("START and ABORT with a start held acked at once", 32'(waited), 32'd1);
         wait_ctl(8);
         check_eq("abort flushes once", 32'(flush_count - flushes_before), 32'd1);
         status_bit("ABORTED after ABORT", ST_ABORTED, 1'b1);
         status_bit("no DONE after ABORT", ST_DONE, 1'b0);
         check_eq("held start survives ABORT", 32'(start_count - starts_before), 32'd1);
-        status_bit("new start held behind", ST_PENDING, 1'b1);
-        drain_pass(0);
-        finish_pass();
+        status_bit("START beside the ABORT ignored", ST_PENDING, 1'b0);
+
+        reg_write(STATUS, 32'h7C);
         wait_run();
-        check_eq("new start runs next", 32'(start_count - starts_before), 32'd2);
+        reg_write(CTRL, 32'h3);
+        wait_ctl(8);
+        check_eq("second abort flushes", 32'(flush_count - flushes_before), 32'd2);
+        status_bit("ABORTED after second ABORT", ST_ABORTED, 1'b1);
+        wait_run();
+        check_eq("START with none held runs after the abort", 32'(start_count - starts_before),
+                 32'd2);
         wait_ctl(6);
         status_bit("START_PENDING cleared by its capture", ST_PENDING, 1'b0);
         drain_pass(0);
         finish_pass();
         wait_ctl(8);
-        status_bit("DONE after the passes behind ABORT", ST_DONE, 1'b1);
-        check_eq("no flush without ABORT", 32'(flush_count - flushes_before), 32'd1);
+        status_bit("DONE after the pass behind ABORT", ST_DONE, 1'b1);
+        check_eq("no flush without ABORT", 32'(flush_count - flushes_before), 32'd2);
+        wait_ctl(20);
+        check_eq("no further pass", 32'(start_count - starts_before), 32'd2);
 
         // With no pass running ABORT does nothing
         reg_write(STATUS, 32'h7C);
@@ -582,9 +648,10 @@ module control_tb;
     // Compute reset when idle, in a pass, with a start pending, and a start
     // in the first cycle after it
     task automatic test_compute_reset();
-        int starts_before;
+        logic [31:0] kept_count;
+        int          starts_before;
 
-        // The reset must meet a done toggle at 1 to test the load window
+        // A done toggle at 1 gives a false DONE if the reset clears it
         reg_write(STATUS, 32'h7C);
         if (done_toggle == 1'b0) begin
             start_small_pass();
@@ -594,16 +661,21 @@ module control_tb;
         end
         check_eq("done toggle high before compute reset", 32'(done_toggle), 32'd1);
         reg_write(STATUS, 32'h7C);
+        reg_read(PASS_COUNT, kept_count);
+        check_eq("PASS_COUNT advanced before compute reset", 32'(kept_count != 0), 32'd1);
+        check_eq("sequence advanced before compute reset", 32'(pass_seq != 0), 32'd1);
         compute_reset(16);
         wait_ctl(10);
         read_check("idle compute reset sets nothing", STATUS, 32'h0);
+        check_eq("sequence restarts from 0", 32'(pass_seq), 32'd0);
+        read_check("PASS_COUNT kept across idle compute reset", PASS_COUNT, kept_count);
 
         start_small_pass();
         compute_reset(16);
         wait_ctl(10);
         status_bit("ABORTED after compute reset in a pass", ST_ABORTED, 1'b1);
         status_bit("BUSY reads zero after compute reset", ST_BUSY, 1'b0);
-        check_eq("pass count cleared", 32'(pass_count), 32'd0);
+        read_check("PASS_COUNT kept across compute reset in a pass", PASS_COUNT, kept_count);
 
         reg_write(STATUS, 32'h7C);
         start_small_pass();
