@@ -230,6 +230,19 @@ reset-check:
 gate-idle:
 	sh tests/gate_idle/run_gate_idle.sh
 
+# Unit bench of the register port and pass controller (Verilator), outside CI. The bench ends
+# with $$finish(0) either way, so its verdict line decides.
+.PHONY: control-unit
+control-unit:
+	@mkdir -p build/control_tb
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	    --top-module control_tb --Mdir build/control_tb/obj -o control_tb \
+	    rtl/cqi_tables_pkg.sv rtl/sync_2ff.sv rtl/cdc_reset_rx.sv rtl/cdc_toggle_rx.sv \
+	    rtl/cdc_toggle_tx.sv rtl/cdc_capture.sv rtl/reset_sync.sv rtl/reg_port.sv rtl/pass_ctrl.sv \
+	    tests/unit/control_tb.sv > build/control_tb/build.log 2>&1
+	build/control_tb/obj/control_tb > build/control_tb/run.log; grep -E "checks|^BENCH" build/control_tb/run.log
+	@grep -q '^BENCH PASS' build/control_tb/run.log
+
 # Proofs behind the default-seed mutant survivors, each task with a deliberately wrong twin
 .PHONY: proofs
 proofs:

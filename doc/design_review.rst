@@ -71,7 +71,7 @@ redesign.
      - S
      - One capture of the whole setup; a start is held until the previous pass's last report
        word; writes to captured registers are ignored while a start is held.
-     - ``test=backpressure``, ``test=setup_writes``, the testbench's start-lock test
+     - ``test=backpressure``, ``test=setup_writes``, ``test=held_start``
    * - 9
      - A ``ch_tlast`` on beat 1 misframes every later TH; a ready gated by an asynchronous
        reset can fall in the neighbour's setup window.
@@ -147,7 +147,7 @@ covered by a test.
        captured registers and a further START are acknowledged at once and ignored, so the
        pass uses the setup of its START write and no access waits for the capture. A
        control reset cancels a held start.
-     - The testbench's start-lock test, ``test=control_reset``
+     - ``test=held_start``, ``test=control_reset``
    * - 3
      - One missing ``ch_tlast`` discards the rest of the pass and hangs it.
      - A frame of the wrong length is discarded alone. The next correct frame resets the

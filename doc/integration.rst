@@ -547,36 +547,21 @@ that follows from it, are estimates too.
 12. Engineering changes
 =======================
 
-12.1 Revision 2
+12.1 Revision 3
 ---------------
 
-Revision 2 refuses a setup with SIGMA2 = 0 and reads 32'h4351_4902 from ID, as the
-Mayenne-CQI interface specification, section 4, gives. Its ports, register map, other reset
-values, timing and throughput are those of release 1.1.
+Revision 3 is laid out by the flow from synthesis to GDS and carries no functional ECO. Its
+ports and register map are those of revision 2, and its behaviour at the ports is given in the
+Mayenne-CQI interface specification, which lists the differences a driver sees between
+revisions in section 1. Against release 1.3 the die is 0.216 um wider, the scan pairs of chains
+0 to 14 stand 0.048 to 0.240 um further east, and every other pin keeps its place, so the chip
+must take the abstract and the views of revision 3 again.
 
-Revision 2 was made as an all-layer functional ECO on the routed database of release 1.1. The
-changed logic is the registered setup check of the pass controller, which gains the test of
-SIGMA2 against 0, and the ID constant of the register port. The base holds no spare cells, so
-this logic is built from new standard cells placed in free sites next to their loads. Every
-cell of release 1.1 is locked in place, and only the changed nets are rerouted, together with
-the neighbours that the detailed router rips up to clear its markers. The placement, pins,
-outline and clock tree of release 1.1 are kept, and the outline of section 1 and the pins of
-section 2 apply to revision 2 unchanged. Every other figure in these notes names the run that
-measured it.
-
-The table below gives the size of the change in runs release4 and release5, which agree, as the
-sign-off command's frozen check counts it against release 1.1's final database. The rerouted
-changed nets cost the ECO 2.7 ps of hold at FF: one of them runs beside the root net of the
-register clock tree and adds 1.9 fF to it (run release5).
-
-===================== ======== ==========================================================
-Figure                Value    Note
-===================== ======== ==========================================================
-Cells added           225      217 cone cells and 8 fanout buffers
-Cells removed         114      cells of the old cones that drove only the changed registers
-Start cells moved     0
-Nets rerouted         588      462 changed nets and 126 neighbours
-===================== ======== ==========================================================
+The scripts that made revision 2 as an all-layer ECO on the routed database of release 1.1
+(eco/revision2.patch, scripts/eco_cone.py, flow/eco_logic.tcl and its configuration
+signoff/cqi_engine_eco1.toml) run at commit 734e953 and are kept as the model for a change
+asked for as an ECO. flow/eco_route.tcl, which reroutes only the changed nets, also serves the
+buffer and resize edits of ``make eco-edits``.
 
 12.2 Metal-only changes
 -----------------------

@@ -341,7 +341,10 @@ the first edge of the reset is completed, with DONE set and the counts loaded. A
 for a pass found running at that edge and for a held start (START_PENDING). A held start is
 dropped and the setup lock is released. Every event that the compute domain made before the
 reset reaches STATUS, and no start, done or error event is made by the reset itself. The
-register file keeps its values, PASS_COUNT and DROP_COUNT included, which change only at a
+ingress judges a tag one ``clk`` edge after the first beat of its frame is transferred, and
+the length two edges after the last beat, or later while the ring write waits. A frame that is
+still being judged at the first edge of the reset is discarded with no FRAME_ERR or TAG_ERR.
+The register file keeps its values, PASS_COUNT and DROP_COUNT included, which change only at a
 DONE. Sequence numbers restart from 0. A START that was written and not yet acknowledged when
 the compute reset began stays requested, and is held once the compute domain leaves reset.
 

@@ -425,24 +425,33 @@ finding 1.
 Each unit has a self-checking bench under tests/unit/ that compares its outputs bit-exactly
 with the model. The top-level bench, tb/cqi_engine_tb.sv, is written from this specification
 and the interface specification. It compares every report word with the model in twelve runs,
-listed below.
+listed below by their ``+test`` arguments.
 
-================= ===========================================================================
-Run               Content
-================= ===========================================================================
-workload          273 tones x 12 hypotheses at full rate, then idle; gives ``pass_cycles``
-compute_reset     Compute reset alone during a pass and around a start
-control_reset     Control reset alone during a pass, with a held start and a held write
-backpressure      Start held during report backpressure, captured-register writes withheld
-setup_writes      Writes to captured registers during a pass
-framing           Misplaced ``ch_tlast``, tags out of range and order, void entries
-small_setups      One TH, one hypothesis, odd sizes, 19 subbands
-abort             Compute reset in mid-pass then a full pass, CTRL.ABORT cases
-ranks             Every rank and codeword split, design review finding 1, invalid setups
-gate_wake         Pauses long enough for the ingress clock gate to close
-start_races       Start writes around a minimum compute or control reset pulse
-random            Random small passes, gaps, backpressure and register traffic
-================= ===========================================================================
+================================ ==================================================================
+Run                              Content
+================================ ==================================================================
+workload                         273 tones x 12 hypotheses at full rate, then idle; gives
+                                 ``pass_cycles``
+compute_reset, reset_after_pass  Compute reset alone during a pass and around a start, 0 to 27
+                                 cycles after a pass, around a discarded frame and with a held
+                                 start
+control_reset, reset_handshake   Control reset alone during a pass, with a held start and an
+                                 ignored write; ``reg_ack`` and ``rpt_valid`` at the first edge of
+                                 a reset
+backpressure, held_start         Start held during report backpressure, captured-register writes
+                                 ignored; a held start behind a pass that cannot end
+setup_writes                     Writes to captured registers during a pass
+framing                          Misplaced ``ch_tlast``, tags out of range and order, void entries
+small_setups                     One TH, one hypothesis, odd sizes, 19 subbands
+abort, report_abort              Compute reset in mid-pass then a full pass, CTRL.ABORT cases,
+                                 ABORT swept over 36 cycles around a report and during a stalled
+                                 header
+ranks, spatial_sign              Every rank and codeword split, design review finding 1, invalid
+                                 setups, a spatial differential of -7
+gate_wake                        Pauses long enough for the ingress clock gate to close
+start_races                      Start writes around a minimum compute or control reset pulse
+random                           Random small passes, gaps, backpressure and register traffic
+================================ ==================================================================
 
 The four-state reset check (tests/reset_check/) simulates the RTL in Icarus Verilog and
 fails when a control output is unknown after both resets.
