@@ -92,8 +92,9 @@ Hand-off SDC. ``make sdc-compare`` lists 849 misses, all at SS, in func and shif
 
 Every ``clk`` budget moves by the same amount and FF is within 2 ps, which points at the one
 ``-reference_pin`` that the hand-off SDC keeps for every corner, chosen nearest the mean at all
-three (flow/handoff_sdc.tcl). On this tree that pin would lie 3.2 ps from the SS mean. This was
-not confirmed. Release5 had 0 misses.
+three (flow/handoff_sdc.tcl). It is ``u_gram.lanes[1].u_lane.sum_re[9]/CLK`` for all 424 ``clk``
+ports, while the committed constraints at SS refer to ``u_mapper.cw2_mi[5]/CLK``. The arrivals of
+the two pins were not compared. Release5 had 0 misses.
 
 SRAM lead at FF (a report, not a limit; design review, finding 5)::
 

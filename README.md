@@ -70,7 +70,8 @@ Figures that rest on the SRAM macros use their typical-only Liberty and are esti
 - Hand-off SDC of dev6: `make sdc-compare` fails with 849 misses, every `clk` port budget 3.2 ps
   late (max) and 2.7 ps early (min) at SS against the 2 ps tolerance, at FF within it. The
   uniform shift points at the one reference pin that the hand-off SDC keeps for every corner
-  (flow/handoff_sdc.tcl), nearest the mean at all three; this was not confirmed. The SRAM clock
+  (flow/handoff_sdc.tcl): `u_gram.lanes[1].u_lane.sum_re[9]`, where the committed constraints
+  refer at SS to `u_mapper.cw2_mi[5]`; the arrivals of the two pins were not compared. The SRAM clock
   lead of `u_ch0` at FF is 22.2 ps against the design review's 60 ps (a report, not a limit).
 - Pin spans from the data flow (channel bits level with the ring memories' write-data pins, report
   bits beside the quantizer) missed setup at global route in three attempts, best -44.7 ps (runs
