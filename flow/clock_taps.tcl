@@ -91,9 +91,12 @@ proc choose_tap {candidates target} {
 # are re-hung on taps of their own branch (tap_port_registers below). scan_in and scan_out count as
 # data ports: the specification times them in func mode, so the first and last flops of each chain
 # are port registers too (signoff5: u_pass.u_done_tx.toggle, the first flop of chain 8, 59.2 ps
-# after the mean at SS).
+# after the mean at SS). A tap's source net has its driver within port_radius of the group: the
+# placement estimate of a longer tap wire is not to be trusted (dev6: the tree-stage tap of
+# u_ingress.wake, 92.6 um from its register, was predicted 39.4 ps from the means and measured
+# 58.9 ps late at sign-off).
 set port_window      25.0
-set port_radius      100.0
+set port_radius      50.0
 set port_group_span  20.0
 set port_group_sinks 12
 set port_net_taps    2

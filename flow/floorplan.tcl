@@ -61,14 +61,21 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Outline
 # ----------------------------------------------------------------------------
 
-set utilization 0.54
-set aspect      1.6
 set row_height  0.270
 set site_width  0.054
 
 # The core's south edge lies on both the row grid and the M4 track grid (0.048 um), so the
 # macros' left-edge pins stand on tracks when the macros are flush with it.
 set margin 2.160
+
+# The outline is frozen at 242.946 x 153.630 um, the die that 54% of free area and a 1.6:1 aspect
+# gave the frozen RTL's synthesis, so that the pins of the pin table keep their places. Sizing the
+# die from each synthesis moved it with every change of cell count (dev6: 280 more cells widened
+# it to 243.162 um, over the die-area goal). The utilization that the netlist reaches is reported.
+set core_width  238.626
+set core_height 149.310
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -81,15 +88,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "core %.3f x %.3f um at %.0f%%" $core_width $core_height [expr {100 * $utilization}]]
+puts [format "core %.3f x %.3f um at %.1f%%" $core_width $core_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
