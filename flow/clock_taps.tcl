@@ -91,12 +91,14 @@ proc choose_tap {candidates target} {
 # are re-hung on taps of their own branch (tap_port_registers below). scan_in and scan_out count as
 # data ports: the specification times them in func mode, so the first and last flops of each chain
 # are port registers too (signoff5: u_pass.u_done_tx.toggle, the first flop of chain 8, 59.2 ps
-# after the mean at SS). A tap's source net has its driver within port_radius of the group: the
-# placement estimate of a longer tap wire is not to be trusted (dev6: the tree-stage tap of
-# u_ingress.wake, 92.6 um from its register, was predicted 39.4 ps from the means and measured
-# 58.9 ps late at sign-off).
+# after the mean at SS). The mean is that of all the clock's registers, as sign-off takes it: the
+# port registers' own mean lay 8.5 ps later at SS on dev7's tree. A tap's source net has its
+# driver within port_radius of the group; a tap over tap_reach from its group is moved halfway by
+# the repair stage. u_ingress.wake, alone at the west edge, hangs 85 um from its level-3 branch
+# point and came out 78.3 ps after the mean at SS on dev7's tree, where the earlier nets of its
+# branch lie 100 to 110 um away.
 set port_window      25.0
-set port_radius      50.0
+set port_radius      120.0
 set port_group_span  20.0
 set port_group_sinks 12
 set port_net_taps    2
@@ -162,6 +164,25 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# {clock {slow fast}}: each clock's mean arrival over all its registers at both corners. A register
+# without an arrival stops the stage.
+proc register_means {} {
+    set sums {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set pin [sta::find_pin [$inst getName]/CLK]
+        set clock [clock_of $pin slow]
+        if {$clock eq ""} continue
+        if {[arrival $pin slow] eq "" || [arrival $pin fast] eq ""} { error "no clock arrival at [$inst getName]/CLK" }
+        dict lappend sums $clock [list [arrival $pin slow] [arrival $pin fast]]
+    }
+    set means {}
+    dict for {clock times} $sums {
+        dict set means $clock [list [mean [lmap time $times {lindex $time 0}]] [mean [lmap time $times {lindex $time 1}]]]
+    }
+    return $means
+}
+
 # Each clock's port registers with their arrivals at both corners
 proc port_register_arrivals {} {
     set found {}
@@ -175,11 +196,12 @@ proc port_register_arrivals {} {
 
 proc report_port_registers {label} {
     global port_window
+    set means [register_means]
     dict for {clock registers} [port_register_arrivals] {
         foreach corner {slow fast} index {1 2} {
             set times {}
             foreach register $registers { lappend times [lindex $register $index] }
-            set average [mean $times]
+            set average [lindex [dict get $means $clock] [expr {$index - 1}]]
             set worst 0.0
             set over 0
             foreach time $times {
@@ -187,7 +209,7 @@ proc report_port_registers {label} {
                 if {$offset > $worst} { set worst $offset }
                 if {$offset > $port_window} { incr over }
             }
-            puts [format "port registers %s, %s, %s: %d registers, mean %.1f ps, worst %.1f ps from it, %d beyond %.0f ps" \
+            puts [format "port registers %s, %s, %s: %d registers, mean of all registers %.1f ps, worst %.1f ps from it, %d beyond %.0f ps" \
                 $label $clock $corner [llength $times] $average $worst $over $port_window]
         }
     }
@@ -325,9 +347,9 @@ proc tap_port_registers {} {
     set net_taps {}
     set errors {}
     set old_nets {}
+    set means [register_means]
     dict for {clock registers} [port_register_arrivals] {
-        set slow_mean [mean [lmap register $registers {lindex $register 1}]]
-        set fast_mean [mean [lmap register $registers {lindex $register 2}]]
+        lassign [dict get $means $clock] slow_mean fast_mean
         set branches {}
         foreach register $registers {
             lassign $register pin slow fast

@@ -27,14 +27,19 @@ report_worst_slack -min -digits 1
 # The first flop of each chain takes scan_in and the last drives scan_out, ports that the
 # specification times in func mode, so the chains make new port registers; the scan stage chose
 # them near the mean arrival. Port registers still beyond the window get taps as in the tree stage
-# (flow/clock_taps.tcl), from source nets within port_radius of their group.
+# (flow/clock_taps.tcl). A tap stands beside its source net's driver and drives the wire to its
+# group: the tap of u_ch_buffer.void_flag drove 85.7 um of wire and missed clock slew at sign-off
+# (73.6 ps at TT, signoff6), where one of 65.8 um passed, so this stage takes source nets within
+# 70 um of a group.
+set port_radius 70.0
 
-# Each port register's offset from its clock's mean, the larger of the two corners'
+# Each port register's offset from the mean of all its clock's registers, the larger of the two
+# corners'
 proc port_register_errors {} {
     set errors {}
+    set means [register_means]
     dict for {clock registers} [port_register_arrivals] {
-        set slow_mean [mean [lmap register $registers {lindex $register 1}]]
-        set fast_mean [mean [lmap register $registers {lindex $register 2}]]
+        lassign [dict get $means $clock] slow_mean fast_mean
         foreach register $registers {
             lassign $register pin slow fast
             dict set errors "[[sta::sta_to_db_inst [$pin instance]] getName]/CLK" [expr {max(abs($slow - $slow_mean), abs($fast - $fast_mean))}]

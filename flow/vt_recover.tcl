@@ -165,32 +165,15 @@ puts [format "after: RVT %.2f%%, SLVT %.2f%%" $rvt_share $slvt_share]
 # ----------------------------------------------------------------------------
 
 # Sign-off holds each port register within 44.45 ps of the mean clock arrival of all the clock's
-# registers, the same mean that the port budgets count from; the tree and repair stages aim at the
-# port registers' own mean, which lay 21.7 ps earlier at SS on route7. There, the 11 registers on
-# the tree-stage tap rpt_data[5]$_SDFFE_PP0P___port_tap came out 44.3 to 46.3 ps early at SS
+# registers, the same mean that the port budgets count from. The tree and repair stages aim at that
+# mean on placement parasitics, and the routed wires move both. On route7, the 11 registers on the
+# tree-stage tap rpt_data[5]$_SDFFE_PP0P___port_tap came out 44.3 to 46.3 ps early at SS
 # (signoff8: last_sent, 7 of 367 over). On the extracted wires, a port register beyond
 # port_eco_window before that mean at either corner gets its clock net's driver, a port tap, moved
 # from LVT to RVT, whose longer delay brings the group later; the swap stays only where the group
 # ends nearer the means and no register of the clock's port registers ends beyond the window late.
 source flow/clock_taps.tcl
 set port_eco_window 40.0
-
-proc register_means {} {
-    set sums {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-        set pin [sta::find_pin [$inst getName]/CLK]
-        set clock [clock_of $pin slow]
-        if {$clock eq ""} continue
-        if {[arrival $pin slow] eq "" || [arrival $pin fast] eq ""} { error "no clock arrival at [$inst getName]/CLK" }
-        dict lappend sums $clock [list [arrival $pin slow] [arrival $pin fast]]
-    }
-    set means {}
-    dict for {clock times} $sums {
-        dict set means $clock [list [mean [lmap time $times {lindex $time 0}]] [mean [lmap time $times {lindex $time 1}]]]
-    }
-    return $means
-}
 
 # {pin clock early late} for each port register: its offsets from the means, the larger early and late.
 # Timing is brought up to date first; a register without an arrival stops the stage.
@@ -258,6 +241,59 @@ foreach name [dict keys $taps] {
     set early $new_early
     set late $new_late
 }
+
+# A port register beyond port_eco_window after the mean at either corner (dev6: u_ingress.wake
+# 58.9 ps late at SS, measured here as sign-off measured it) has the LVT buffers of its clock path
+# moved to SLVT, one at a time from its own clock net upwards: the faster buffer brings it, and the
+# registers behind that buffer, earlier. A swap stays only where the port registers end nearer the
+# means, none beyond the window early, and hold is no more than half a picosecond worse.
+set late_depth 4
+foreach offset [port_offsets] {
+    lassign $offset pin clock register_early register_late
+    if {$register_late <= $port_eco_window} continue
+    set name [get_full_name [$pin instance]]
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    for {set depth 0} {$depth < $late_depth} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+            puts "port register $name late behind [$driver getName] ($master): not a buffer, stopped"
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$flavour eq "SL"} continue
+        set hold [sta::worst_slack -min]
+        $driver swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+        refresh_parasitics
+        set new_offsets [port_offsets]
+        lassign [worst_offsets $new_offsets] new_early new_late
+        set new_hold [sta::worst_slack -min]
+        set register_now ""
+        foreach new_offset $new_offsets {
+            if {[get_full_name [lindex $new_offset 0]] eq [get_full_name $pin]} { set register_now [lindex $new_offset 3] }
+        }
+        if {$register_now eq ""} { error "port register $name lost after the swap" }
+        if {$new_early > $port_eco_window || max($new_early, $new_late) >= max($early, $late) ||
+            $new_hold < $hold - 0.5} {
+            $driver swapMaster [$db findMaster $master]
+            refresh_parasitics
+            puts [format "clock buffer %s to SLVT undone: %.1f ps early, %.1f ps late at worst, hold %.1f ps" \
+                [$driver getName] $new_early $new_late $new_hold]
+            break
+        }
+        puts [format "clock buffer %s to SLVT for %s: %.1f ps late, %.1f ps early and %.1f ps late at worst" \
+            [$driver getName] $name $register_now $new_early $new_late]
+        set early $new_early
+        set late $new_late
+        if {$register_now <= $port_eco_window} break
+    }
+}
+lassign [worst_offsets [port_offsets]] early late
+puts [format "port registers from the mean of all registers, after the swaps: %.1f ps early, %.1f ps late at worst" $early $late]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
