@@ -130,8 +130,8 @@ final: vt
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each mode's constraints, and each mode and corner's early and late Liberty models, are written in
-# a session of their own
+# Each mode and corner's constraints and early and late Liberty models are written in sessions of
+# their own
 HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR
 
@@ -143,8 +143,9 @@ handoff: final
 	$(call stage,handoff,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl flow/timing_model.tcl $(SETUP) constraints/*.sdc,$(HANDOFF_DIR)/cqi_engine_shift_ff_late.lib,\
 	    $(OPENROAD) -log $(BUILD_DIR)/logs/handoff.log flow/handoff.tcl && \
 	    for mode in $(HANDOFF_MODES); do \
-	        HANDOFF_MODE=$$mode $(OPENROAD) -log $(BUILD_DIR)/logs/handoff_sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; \
 	        for corner in $(HANDOFF_CORNERS); do \
+	            HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(OPENROAD) \
+	                -log $(BUILD_DIR)/logs/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
 	            HANDOFF_MODE=$$mode MODEL_CORNER=$$corner $(OPENROAD) \
 	                -log $(BUILD_DIR)/logs/timing_model_$${mode}_$$corner.log flow/timing_model.tcl || exit 1; \
 	        done; \
@@ -164,7 +165,7 @@ handoff-check: handoff
 	        python3 scripts/try_liberty.py --mode $$mode --corner $${corner#*:} \
 	            --early $(HANDOFF_DIR)/cqi_engine_$${mode}_$${corner%:*}_early.lib \
 	            --late $(HANDOFF_DIR)/cqi_engine_$${mode}_$${corner%:*}_late.lib \
-	            --netlist $(HANDOFF_DIR)/cqi_engine.v --sdc $(HANDOFF_DIR)/cqi_engine_$$mode.sdc \
+	            --netlist $(HANDOFF_DIR)/cqi_engine.v --sdc $(HANDOFF_DIR)/cqi_engine_$${mode}_$${corner%:*}.sdc \
 	            --spef $(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef --no-arc $(HANDOFF_NO_ARC) \
 	            --threads $(NUM_CORES) --work $(BUILD_DIR)/handoff_check/$${mode}_$${corner#*:} \
 	            > $$report 2>&1 || status=1; \
@@ -176,7 +177,7 @@ handoff-check: handoff
 	    --netlist $(HANDOFF_DIR)/cqi_engine.v || status=1; \
 	exit $$status
 
-# The hand-off SDC of each mode against the committed constraints, on the sign-off run's
+# The hand-off SDC of each mode and corner against the committed constraints, on the sign-off run's
 # parasitics
 sdc-compare: handoff
 	python3 scripts/compare_sdc.py --handoff-dir $(HANDOFF_DIR) --spef-dir $(SIGNOFF_OUT)/parasitics \

@@ -367,10 +367,11 @@ cqi_engine.v                   Final netlist with scan                  Written 
                                                                         ran gatesim and equiv
 cqi_engine.spef                Extracted parasitics. The kit has one    None of its own. The Liberty models
                                set of extraction rules for all corners  are written from it
-cqi_engine_func.sdc,           Standalone constraints of each mode,     Read by the block session of
-cqi_engine_shift.sdc           with the port budgets as numbers and     scripts/try_liberty.py. Compared
-                               the units stated (ps, fF)                with the project's constraints by
-                                                                        ``make sdc-compare`` (run shift1)
+cqi_engine_MODE_CORNER.sdc     Standalone constraints of each mode at   Read by the block session of
+                               SS and FF, with the units stated (ps,    scripts/try_liberty.py. Compared
+                               fF). Each port budget refers to the      with the project's constraints by
+                               register at that corner's mean clock     ``make sdc-compare``
+                               arrival (``-reference_pin``)
 ============================== ======================================== ====================================
 
 In release3 the LEF check passed with no miss. It found the die, the supply pins and every

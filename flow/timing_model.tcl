@@ -25,7 +25,7 @@ read_db $build/final.odb
 # is the chip's own. Port delays count from the clock edge, so that no launch shares a clock path
 # with a capture. Derates, exceptions and case analysis stay, so every arc carries the sign-off
 # derates.
-set source [open $handoff/cqi_engine_$mode.sdc]
+set source [open $handoff/cqi_engine_${mode}_$corner.sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set text [regsub -all -line {^(set_driving_cell|set_load|set_input_transition|set_clock_uncertainty) .*$} $text ""]

@@ -12,12 +12,12 @@ import subprocess
 import sys
 import time
 
-# The hand-off file refers each port budget to the register whose clock arrival, midway between
-# early and late, is nearest the mean at all three sign-off corners. The helper picks the nearest at
-# the one corner it is given, and two such registers can still differ in early and late latency.
-# 2 ps is a quarter of the smallest clock uncertainty (8 ps hold), so budgets within it leave the
-# chip's margins as sign-off set them. An edited budget, a lost exception or a dropped derate moves
-# some figure by more.
+# Each hand-off file, one a mode and corner, refers each port budget to the register whose clock
+# arrival, midway between early and late, is nearest that corner's mean; the committed constraints
+# take the same pin in a session of one corner. Two equally near registers can still differ in
+# early and late latency. 2 ps is a quarter of the smallest clock uncertainty (8 ps hold), so
+# budgets within it leave the chip's margins as sign-off set them. An edited budget, a lost
+# exception or a dropped derate moves some figure by more.
 TOLERANCE = 2.0
 
 MODES = ["func", "shift"]
@@ -42,7 +42,7 @@ def run_session(mode, corner, side, options):
     environment = dict(os.environ,
                        COMPARE_MODE=mode, COMPARE_CORNER=corner,
                        COMPARE_SDC="committed" if side == "committed"
-                       else os.path.abspath(os.path.join(options.handoff_dir, f"cqi_engine_{mode}.sdc")),
+                       else os.path.abspath(os.path.join(options.handoff_dir, f"cqi_engine_{mode}_{corner.lower()}.sdc")),
                        COMPARE_NETLIST=os.path.abspath(os.path.join(options.handoff_dir, "cqi_engine.v")),
                        COMPARE_SPEF=os.path.abspath(os.path.join(options.spef_dir, f"{corner}.spef")))
     started = time.monotonic()
@@ -187,7 +187,8 @@ def main():
     misses = []
 
     needed = [os.path.join(options.handoff_dir, "cqi_engine.v")]
-    needed += [os.path.join(options.handoff_dir, f"cqi_engine_{mode}.sdc") for mode in options.modes]
+    needed += [os.path.join(options.handoff_dir, f"cqi_engine_{mode}_{corner.lower()}.sdc")
+               for mode in options.modes for corner in CORNERS]
     needed += [os.path.join(options.spef_dir, f"{corner}.spef") for corner in CORNERS]
     for path in needed:
         if not os.path.isfile(path):

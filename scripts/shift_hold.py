@@ -6,7 +6,7 @@
 
 # Each source is timed in openroad sessions of its own, one corner a session
 # (scripts/shift_hold.tcl), on the netlist and a sign-off run's parasitics:
-#   hand-off   the written SDC of the mode (HANDOFF_DIR/cqi_engine_MODE.sdc)
+#   hand-off   the written SDC of the mode and corner (HANDOFF_DIR/cqi_engine_MODE_CORNER.sdc)
 #   dc         constraints/MODE.sdc with the clock gates' SE pins declared don't-care before it is
 #              read, as make sdc-compare reads it
 #   dc-late    the same with the don't-care declared after the file is read (release 1.2)
@@ -48,7 +48,8 @@ def run_session(source, corner, count, options):
     if options.focus:
         environment["SH_FOCUS"] = " ".join(options.focus.split(","))
     if source == "hand-off":
-        environment["SH_SDC"] = os.path.abspath(os.path.join(options.handoff_dir, f"cqi_engine_{options.mode}.sdc"))
+        environment["SH_SDC"] = os.path.abspath(os.path.join(options.handoff_dir,
+                                                             f"cqi_engine_{options.mode}_{corner.lower()}.sdc"))
     else:
         environment["SH_SDC"] = "committed"
         environment["SH_SE"] = source
