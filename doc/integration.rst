@@ -35,9 +35,9 @@ Routing layers        M1 to M7
 Free for the chip     M8 and M9
 ===================== ========================================= ==========
 
-The die follows from the synthesized cell area (11,493.2 um2) and the macro area
-(7,724.6 um2) at 54% utilization and an aspect ratio of 1.6, inside a 2.16 um margin, as the
-Mayenne-CQI block specification, section 7, derives it.
+The die is the frozen outline that the Mayenne-CQI block specification, section 7, derives from
+the frozen RTL's synthesized cell area (11,493.2 um2) and the macro area (7,724.6 um2) at 54%
+utilization and an aspect ratio of 1.6, inside a 2.16 um margin. Revision 3 keeps it.
 
 2. Pins
 =======

@@ -338,15 +338,17 @@ Reset of each domain both         Level, two-flop synchronizer
 7. Floorplan
 ============
 
-The core is sized from the synthesized cell area and the macro area at 54% utilization,
-with an aspect ratio of 1.6. The first synthesis gives 11,105 um2 of cells and 7,725 um2 of
-macros, so the core is 237.2 x 148.2 um inside a 2.16 um margin.
+The core was sized from the synthesized cell area and the macro area at 54% utilization,
+with an aspect ratio of 1.6: the frozen RTL's synthesis gave 11,493.2 um2 of cells and 7,724.6
+um2 of macros, so the core is 238.626 x 149.310 um inside a 2.16 um margin, and the die
+242.946 x 153.630 um. That outline is frozen: later revisions keep it and the pins' places, and
+the floorplan reports the utilization that their netlist reaches.
 
 The six macros stand on the south edge of the core, flush with it, in the order of the data
 flow. Their pins are on the left edge on M4, so only R0 and MY are used. Pairs stand back to
 back and share a logic channel between pin edges. The order from west to east is listed
 below. The spare width of the core is shared equally by the west strip, the three channels
-and the east strip, which gives channels of 27.4 um. The floorplan script stops when a
+and the east strip, which gives channels of 27.65 um. The floorplan script stops when a
 channel would be narrower than 20 um.
 
 ======================== =============== ================================================
