@@ -295,6 +295,64 @@ foreach offset [port_offsets] {
 lassign [worst_offsets [port_offsets]] early late
 puts [format "port registers from the mean of all registers, after the swaps: %.1f ps early, %.1f ps late at worst" $early $late]
 
+# ----------------------------------------------------------------------------
+# Hold misses left by the eco stage
+# ----------------------------------------------------------------------------
+
+# The eco stage moves the data cells of failing hold paths to RVT; where all of them already are,
+# a miss stays (dev7: -0.2 ps at FF from s_tag[1], launched 118.5 ps before its capture, through
+# four RVT hold buffers). Such a launch register's clock leaf buffer moves one flavour slower
+# (SLVT to LVT, LVT to RVT), which launches it later; the leaf's other registers move with it.
+# A swap stays only where the register's own paths gain hold, worst hold is no worse, setup stays
+# met and no worse than 0.5 ps, and no port register ends beyond port_eco_window from the means.
+set hold_target 2.0
+set slower {SL L L R}
+proc launch_hold {inst} {
+    set worst inf
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+        if {abs($slack) < 1e20} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+sta::find_timing_cmd 0
+set tried {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {[launch_hold $inst] >= $hold_target} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [dict exists $tried [$driver getName]]} continue
+    dict set tried [$driver getName] 1
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} {
+        puts "hold from [$inst getName]: clock driver [$driver getName] ($master) not a faster-flavour buffer, left"
+        continue
+    }
+    set wns    [sta::worst_slack -max]
+    set hold   [sta::worst_slack -min]
+    set launch [launch_hold $inst]
+    $driver swapMaster [$db findMaster ${base}_ASAP7_75t_[dict get $slower $flavour]]
+    refresh_parasitics
+    lassign [worst_offsets [port_offsets]] new_early new_late
+    set new_wns    [sta::worst_slack -max]
+    set new_hold   [sta::worst_slack -min]
+    set new_launch [launch_hold $inst]
+    if {$new_launch <= $launch || $new_hold < $hold || $new_wns < 0.0 || $new_wns < $wns - 0.5 ||
+        max($new_early, $new_late) > $port_eco_window} {
+        $driver swapMaster [$db findMaster $master]
+        refresh_parasitics
+        puts [format "clock buffer %s slower for hold from %s undone: its paths %.1f to %.1f ps, worst hold %.1f ps, setup %.1f ps, ports %.1f/%.1f ps" \
+            [$driver getName] [$inst getName] $launch $new_launch $new_hold $new_wns $new_early $new_late]
+        continue
+    }
+    puts [format "clock buffer %s slower for hold from %s: its paths %.1f to %.1f ps, worst hold %.1f to %.1f ps, setup %.1f ps" \
+        [$driver getName] [$inst getName] $launch $new_launch $hold $new_hold $new_wns]
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
