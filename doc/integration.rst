@@ -11,15 +11,15 @@ channel-quality engine with its six SRAM macros, and runs the compute clock ``cl
 supply routing use M1 to M7 over the whole outline. M8 and M9 are left empty for the chip grid
 and for the chip's wiring over the block.
 
-Every figure in these notes names the run that measured it, and runs/runs.csv gives the
-commit of each run. The figures were measured on the layout of release 1.1 and its revision 2
-ECO. The first layout of revision 3 (run dev6) is not signed off, and its figures stand in
-runs/dev6.rst, so these notes are to be read with those figures until a revision 3 layout is
-signed off. Release 1.1 was signed off in run release3 (``make signoff`` from a clean
-clone, SIGNOFF PASS with every project check passing). Figures that name signoff12 are those of
-release 1.0 and were not measured again. The outline, macros and supply straps of sections 1
-and 3 were read from release3's final database by scripts/outline_report.tcl, and equal
-signoff12's.
+Every figure in these notes names the run that measured it, and runs/runs.csv gives the commit
+of each run. The figures were measured on the layout of release 1.1 and its revision 2 ECO. The
+layout of revision 3 (run dev7, on the same outline and pins) passes every sign-off check, and
+its own figures stand in runs/dev7.rst and the README; where they differ from the figures here,
+dev7's hold for revision 3. Release 1.1 was signed off in run release3 (``make signoff`` from a
+clean clone, SIGNOFF PASS with every project check passing). Figures that name signoff12 are
+those of release 1.0 and were not measured again. The outline, macros and supply straps of
+sections 1 and 3 were read from release3's final database by scripts/outline_report.tcl, and
+equal signoff12's.
 
 The outline is given below.
 

@@ -96,3 +96,4 @@ ci11,f466eea,CI from a clean clone (global placement; base and ECO groups; eco_s
 release5,734e953,release 1.3 from a clean checkout at one commit (no pull); base and revision 2 ECO rebuilt; make signoff; views with the corrected shift SDC; --release on both,23.8,0,2.7,,0,102901,,ECO SIGNOFF PASS 30 (frozen 7 of 7 goals 6 of 6 lock 2 of 2 record 20 of 20) and base SIGNOFF PASS 29 (lock 2 of 2 record 20 of 20) in --release runs and in make signoff; every own check passes on both; handoff-check Liberty 4 x 580 arcs and LEF pass; sdc-compare PASS 0 misses (shift clk hold +2.75 FF +12.67 SS equal to sign-off); SRAM lead 66.9 to 92.9 ps FF; DEF and netlist byte-identical to dev5; base to GDS 2 h 7 min at 8 threads; ECO 28 min 33.1 GB peak; whole run 4 h 20 min; ECO hold loss traced to 2.65 fF coupling of sigma2[5] QN to clknet_0_clk_regs
 dev6,6875f09,revision 3 laid out by the base flow from synthesis to GDS in the working checkout (make final; make signoff with --record; make handoff),25.5,0,5.6,0,0,103952,14347.9,SIGNOFF FAIL 26 passed: clocks (port skew clk 58.9 ps SS and 48.6 ps TT on u_ingress.wake against 44.45) and goals (die 37357 um2 against 37330); groute +4.3 ps setup +14.4 ps hold no overflow; route 0 markers; eco +23.7 / +5.2; vt RVT 42.03% SLVT 0.71%; bench 16 of 16; mutants 28 of 30 and 18 of 20; IR 1.06%; power 67.66 mW; make final 3 h 53 min at 8 threads (detailed route 2 h 0 min 30.6 GB)
 proofs4,6d32932,proofs on revision 3's RTL (make proofs; 4 jobs; every task),,,,,,,,42 of 44 as expected: 21 proofs PASS (gram_factor_miter 2416 s; off_done_miter 1062 s; factor_miter 773 s; clamp_lane 559 s; clamp_rows 449 s; quiet_group1-5 88-778 s) and PORTS PASS gram_factor; 20 wrong twins FAIL; clamp_off_diagonal and quiet_gate UNDECIDED at 1800 s as on release 1.1's RTL; status 1
+dev7,12364be,revision 3 on the frozen outline from the floorplan to GDS in the working checkout (make final from the tree stage; vt and final again; make signoff with --record; make handoff; handoff-check; sdc-compare; sram-lead),12.9,0,4.0,0,0,103274,14304.6,every sign-off check passed (make signoff verdict FAIL only on the two stale pending rows); port skew clk 19.1/20.1/20.8 ps SS/TT/FF; die 37324 um2; groute +4.6 / +15.0 no overflow; route 0 markers after 8 passes (1 h 57 min 30.7 GB); eco +10.1 / -0.2 (109 cells to RVT); vt RVT 41.73% SLVT 0.89% and s_tag[1] leaf to RVT: hold +4.0; clock slew 38.6 ps; IR 0.96%/1.37%; power 67.68 mW; idle 4.67%; handoff-check pass 4 x 580 arcs LEF 0 misses; sdc-compare PASS 0 misses; SRAM lead FF 58.8-91.4 ps
