@@ -1,10 +1,11 @@
-=====================================================================
+==========================================================================
 dev7: revision 3 on the frozen outline, port taps aimed at sign-off's mean
-=====================================================================
+==========================================================================
 
 Dev7 is the second layout of revision 3. It rebuilds the floorplan onwards with the RTL of dev6
-(synthesis kept, 84,247 cells) and the flow and constraints of commit 12364be (RTL of commit eb7dd20), in the working
-checkout, to mend dev6's two sign-off misses (runs/dev6.rst). The changes against dev6 are:
+(synthesis kept, 84,247 cells) and the flow and constraints of commit 12364be (RTL of commit
+eb7dd20), in the working checkout, to mend dev6's two sign-off misses (runs/dev6.rst). The
+changes against dev6 are:
 
 - flow/floorplan.tcl keeps the frozen outline, 242.946 x 153.630 um (core 238.626 x 149.310 um),
   and reports the utilization that the netlist reaches, 54.02%. The pins are release 1.3's again:
