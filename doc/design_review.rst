@@ -70,7 +70,7 @@ redesign.
      - Passes share setup, thresholds and MI words when a start arrives during a pass.
      - S
      - One capture of the whole setup; a start is held until the previous pass's last report
-       word; writes to captured registers are ignored while a start is held.
+       word; writes to captured registers are ignored while STATUS.START_PENDING reads 1.
      - ``test=backpressure``, ``test=setup_writes``, ``test=held_start``
    * - 9
      - A ``ch_tlast`` on beat 1 misframes every later TH; a ready gated by an asynchronous
@@ -143,9 +143,10 @@ covered by a test.
    * - 2
      - Setup registers change between a START write and the capture, so the pass uses a
        later or mixed setup.
-     - While a start is held, from the START acknowledge until the capture, writes to
-       captured registers and a further START are acknowledged at once and ignored, so the
-       pass uses the setup of its START write and no access waits for the capture. A
+     - While STATUS.START_PENDING reads 1, from each START acknowledge until its capture is
+       signalled back, writes to captured registers and a further START are acknowledged at
+       once and ignored, so the pass uses the setup of its START write and no access waits for
+       the capture. A
        control reset cancels a held start.
      - ``test=held_start``, ``test=control_reset``
    * - 3

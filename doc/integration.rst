@@ -557,9 +557,8 @@ that follows from it, are estimates too.
 Revision 3 is laid out by the flow from synthesis to GDS and carries no functional ECO. Its
 ports and register map are those of revision 2, and its behaviour at the ports is given in the
 Mayenne-CQI interface specification, which lists the differences a driver sees between
-revisions in section 1. Against release 1.3 the die is 0.216 um wider, the scan pairs of chains
-0 to 14 stand 0.048 to 0.240 um further east, and every other pin keeps its place, so the chip
-must take the abstract and the views of revision 3 again.
+revisions in section 1. Its outline, 242.946 x 153.630 um, and every pin are those of release
+1.3; the chip takes revision 3's views again.
 
 The scripts that made revision 2 as an all-layer ECO on the routed database of release 1.1
 (eco/revision2.patch, scripts/eco_cone.py, flow/eco_logic.tcl and its configuration

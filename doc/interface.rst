@@ -243,7 +243,8 @@ Bit   Name           Meaning
 ===== ============== ===================================================================
 0     BUSY           A pass is running, from its capture until its last report word is
                      transferred (synchronized, read only)
-1     START_PENDING  A START was acknowledged and its setup is not yet captured
+1     START_PENDING  A START was acknowledged and its capture is not yet signalled back
+                     (the setup lock, section 4.4)
 2     DONE           The last report word of a pass was transferred
 3     ABORTED        A pass was ended by ABORT or a compute reset, or a held start was
                      dropped by a compute reset
@@ -263,16 +264,16 @@ is held until the running pass has transferred its last report word. It is then 
 capture the compute domain copies PASS_CFG, SIGMA2, THRESH0 to THRESH7 and HYP_CFG0 to
 HYP_CFG11 in one cycle, checks the setup and starts the pass.
 
-While a start is held, from the acknowledged START until the capture is signalled back
-(STATUS.START_PENDING), the setup is locked. A write to a captured register is then
-acknowledged at once and ignored. A START is also acknowledged at once and ignored, because
-the held start already requests a pass with the same setup. An ABORT bit in the same CTRL
-write still acts. The held pass therefore uses the setup present at its START write, no access
-waits on an event that only a later access can cause, and the ABORT that ends a pass which
-cannot end by itself can always be presented. Reads, and writes to other registers, are
-served. Software must wait for START_PENDING to clear before it writes the setup of the next
-pass. A write to a captured register while a pass runs with no start held completes at once.
-It changes the register and not the running pass.
+The setup is locked while STATUS.START_PENDING reads 1: from each acknowledged START until its
+capture is signalled back, which takes a few ctl_clk cycles also when the start is captured at
+once. A write to a captured register is then acknowledged at once and ignored. A START is also
+acknowledged at once and ignored, because the acknowledged start already requests a pass with
+the same setup. An ABORT bit in the same CTRL write still acts. The pass therefore uses the
+setup present at its START write, no access waits on an event that only a later access can
+cause, and the ABORT that ends a pass which cannot end by itself can always be presented.
+Reads, and writes to other registers, are served. Software must wait for START_PENDING to clear
+before it writes the setup or the START of the next pass. A write to a captured register while
+START_PENDING reads 0 completes at once. It changes the register and not the running pass.
 
 The setup is valid when NUM_TONES is at least 1, NUM_HYP is 1 to 12, SB_SIZE is at least
 1, 19 x SB_SIZE is at least NUM_TONES, N1 is at most RANK for every hypothesis below
@@ -358,21 +359,26 @@ the control reset. No event is made by the reset itself.
 
 The table below gives the outcome wherever two requests can meet on one resource.
 
-===================================== ==========================================================
-Requests                              Outcome
-===================================== ==========================================================
-Ring read and beat write              Read first, beat waits one cycle in the skid buffer
-Factor store write and read           Write first, the SINR unit waits
-MI store, mapper and quantizer        Mapper first. They do not overlap in a pass, so the order
-                                      is free
-START while a pass runs               Held, captured after the last report word of the pass
-START while a start is held           Acknowledged at once and ignored. An ABORT in the same
-                                      write acts
-Captured register write, locked       Acknowledged at once and ignored
-Captured register write, pass         Done at once, the running pass is unaffected
-STATUS set and W1C in one cycle       Set wins
-START and ABORT in one write          ABORT acts first, then the start is requested, unless a
-                                      start is already held
-ABORT after the quantizer has started No effect. The pass completes and its report is sent whole
-ABORT with no pass                    No effect
-===================================== ==========================================================
+========================================================== ========================================
+Requests                                                   Outcome
+========================================================== ========================================
+Ring read and beat write                                   Read first, beat waits one cycle in the
+                                                           skid buffer
+Factor store write and read                                Write first, the SINR unit waits
+MI store, mapper and quantizer                             Mapper first. They do not overlap in a
+                                                           pass, so the order is free
+START while a pass runs, START_PENDING clear               Held, captured after the last report
+                                                           word of the pass
+START while START_PENDING is set                           Acknowledged at once and ignored. An
+                                                           ABORT in the same write acts
+Captured register write, START_PENDING set                 Acknowledged at once and ignored
+Captured register write during a pass, START_PENDING clear Done at once, the running pass is
+                                                           unaffected
+STATUS set and W1C in one cycle                            Set wins
+START and ABORT in one write                               ABORT acts first, then the start is
+                                                           requested, unless a start is already
+                                                           held
+ABORT after the quantizer has started                      No effect. The pass completes and its
+                                                           report is sent whole
+ABORT with no pass                                         No effect
+========================================================== ========================================

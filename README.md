@@ -127,9 +127,9 @@ and each with a testbench test that fails on revision 2's RTL and passes on revi
   sent whole, gives DONE and takes its sequence number (`test=report_abort`);
 - `reg_ack` and `rpt_valid` are their registers masked by their domain's reset, as `ch_tready`
   was, so no port completes a transfer inside a reset (`test=reset_handshake`);
-- while a start is held, a write to a captured register or a START is acknowledged at once and
-  ignored, so the ABORT that ends a pass which cannot end by itself can always be presented
-  (`test=held_start`);
+- while STATUS.START_PENDING reads 1, a write to a captured register or a START is acknowledged at
+  once and ignored, so the ABORT that ends a pass which cannot end by itself can always be
+  presented (`test=held_start`);
 - the spatial differential is CQI1 less CQI2, as TS 36.213, section 7.2, defines it
   (`test=spatial_sign`, and every case report regenerated from the model);
 - events made just before a compute reset cross to STATUS, ABORTED is decided from the pass's own
