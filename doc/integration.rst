@@ -13,13 +13,13 @@ and for the chip's wiring over the block.
 
 Every figure in these notes names the run that measured it, and runs/runs.csv gives the commit
 of each run. The figures were measured on the layout of release 1.1 and its revision 2 ECO. The
-layout of revision 3 (run dev7, on the same outline and pins) passes every sign-off check, and
-its own figures stand in runs/dev7.rst and the README; where they differ from the figures here,
-dev7's hold for revision 3. Release 1.1 was signed off in run release3 (``make signoff`` from a
-clean clone, SIGNOFF PASS with every project check passing). Figures that name signoff12 are
-those of release 1.0 and were not measured again. The outline, macros and supply straps of
-sections 1 and 3 were read from release3's final database by scripts/outline_report.tcl, and
-equal signoff12's.
+layout of revision 3, release 1.4 (run dev7, on the same outline and pins, rebuilt from a clean
+clone byte for byte in run release6), passes every sign-off check, and its own figures stand in
+runs/dev7.rst and the README; where they differ from the figures here, dev7's hold for revision
+3. Release 1.1 was signed off in run release3 (``make signoff`` from a clean clone, SIGNOFF PASS
+with every project check passing). Figures that name signoff12 are those of release 1.0 and were
+not measured again. The outline, macros and supply straps of sections 1 and 3 were read from
+release3's final database by scripts/outline_report.tcl, and equal signoff12's.
 
 The outline is given below.
 

@@ -97,3 +97,4 @@ release5,734e953,release 1.3 from a clean checkout at one commit (no pull); base
 dev6,6875f09,revision 3 laid out by the base flow from synthesis to GDS in the working checkout (make final; make signoff with --record; make handoff),25.5,0,5.6,0,0,103952,14347.9,SIGNOFF FAIL 26 passed: clocks (port skew clk 58.9 ps SS and 48.6 ps TT on u_ingress.wake against 44.45) and goals (die 37357 um2 against 37330); groute +4.3 ps setup +14.4 ps hold no overflow; route 0 markers; eco +23.7 / +5.2; vt RVT 42.03% SLVT 0.71%; bench 16 of 16; mutants 28 of 30 and 18 of 20; IR 1.06%; power 67.66 mW; make final 3 h 53 min at 8 threads (detailed route 2 h 0 min 30.6 GB)
 proofs4,6d32932,proofs on revision 3's RTL (make proofs; 4 jobs; every task),,,,,,,,42 of 44 as expected: 21 proofs PASS (gram_factor_miter 2416 s; off_done_miter 1062 s; factor_miter 773 s; clamp_lane 559 s; clamp_rows 449 s; quiet_group1-5 88-778 s) and PORTS PASS gram_factor; 20 wrong twins FAIL; clamp_off_diagonal and quiet_gate UNDECIDED at 1800 s as on release 1.1's RTL; status 1
 dev7,12364be,revision 3 on the frozen outline from the floorplan to GDS in the working checkout (make final from the tree stage; vt and final again; make signoff with --record; make handoff; handoff-check; sdc-compare; sram-lead),12.9,0,4.0,0,0,103274,14304.6,every sign-off check passed (make signoff verdict FAIL only on the two stale pending rows); port skew clk 19.1/20.1/20.8 ps SS/TT/FF; die 37324 um2; groute +4.6 / +15.0 no overflow; route 0 markers after 8 passes (1 h 57 min 30.7 GB); eco +10.1 / -0.2 (109 cells to RVT); vt RVT 41.73% SLVT 0.89% and s_tag[1] leaf to RVT: hold +4.0; clock slew 38.6 ps; IR 0.96%/1.37%; power 67.68 mW; idle 4.67%; handoff-check pass 4 x 580 arcs LEF 0 misses; sdc-compare PASS 0 misses; SRAM lead FF 58.8-91.4 ps
+release6,7a1536a,release 1.4: revision 3 from a clean checkout at one commit (make final; signoff --release; make handoff; project checks; sram-lead; handoff-check; sdc-compare),12.9,0,4.0,0,0,103274,14304.6,SIGNOFF PASS 29 passed in a --release run (lock 2 of 2 record 20 of 20 goals 2 of 2 nothing unrun); every saved database and the final DEF and netlist byte-identical to dev7 and the hand-off netlist LEF Liberty and SDC too; every own check passes; handoff-check Liberty 4 x 580 arcs and LEF pass; sdc-compare PASS 0 misses; SRAM lead FF 58.8-91.4 ps; make final 3 h 53 min at 8 threads (detailed route 1 h 53 min 30274 MB peak); whole run 5 h 13 min
