@@ -292,7 +292,7 @@ ABORT that arrives after that has no effect. The pass completes, its report is s
 is set and the pass takes its sequence number. An ABORT therefore never cuts a report short. It
 keeps the register file and a held start. With no pass running, ABORT has no effect. When START
 and ABORT are written together, the ABORT acts as above and the START then requests a pass,
-unless a start is already held.
+unless START_PENDING reads 1.
 
 4.5 Thresholds
 --------------
@@ -376,8 +376,7 @@ Captured register write during a pass, START_PENDING clear Done at once, the run
                                                            unaffected
 STATUS set and W1C in one cycle                            Set wins
 START and ABORT in one write                               ABORT acts first, then the start is
-                                                           requested, unless a start is already
-                                                           held
+                                                           requested, unless START_PENDING is set
 ABORT after the quantizer has started                      No effect. The pass completes and its
                                                            report is sent whole
 ABORT with no pass                                         No effect
