@@ -268,7 +268,11 @@ u_mi       fakeram_256x64    64 bits   {codeword-2 sum, codeword-1 sum}, 32 bits
 
 The L entries are in the order (1,0), (2,0), (3,0), (2,1), (3,1), (3,2). The channel ring
 reads first, and a colliding beat waits one cycle in the skid buffer. The factor store
-writes first, because the factor loop cannot stall, and the SINR unit waits. The mapper and
+writes first, because the factor loop cannot stall, and a colliding read goes out a cycle
+later. The next read may go out in the cycle in which the SINR unit takes the held word, at
+its phase 12 and its last use of that word, so the read has two cycles in which to reach the
+SINR unit's frame start at phase 15. The loop writes at most once in 16 cycles, so no
+alignment of the two frames costs the SINR unit a frame. The mapper and
 the quantizer never use the MI store at the same time. The factor unit admits a TH only when
 it can reserve one of eight factor-store entries, so a write never finds the store full. The
 tags of the TH in the factor store are kept in registers beside it.
@@ -292,6 +296,10 @@ Limit                                              52,875
 
 The drain depends on reading each MI word once. The wideband sums are kept in registers
 during the pass, and first-touch flags replace clearing the store by writes.
+
+The limit holds for a pass after any earlier one, whatever alignment of the unit frames that
+pass leaves. The bench's pass_rate test runs the full pass after a 40-tone pass at every
+SB_SIZE from 15 to 31 (``make pass-rate``).
 
 6. Clocks, resets and modes
 ===========================

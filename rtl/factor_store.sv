@@ -54,8 +54,12 @@ module factor_store (
     logic       read_pending;
     logic       read_issue;
 
-    // The write cannot wait, so a read that meets it goes in a later cycle
-    assign read_issue = !f_valid && write_pointer != read_pointer && !read_pending && !s_valid;
+    // The write cannot wait, so a read that meets it goes in a later cycle. The next read may
+    // go out in the cycle in which the SINR unit takes the held entry, at its phase 12, which is
+    // also its last use of the entry: the new word is captured a cycle later, so a write in one
+    // of those two cycles still leaves the entry valid at the SINR unit's phase 15.
+    assign read_issue = !f_valid && write_pointer != read_pointer && !read_pending
+                        && (!s_valid || s_ready);
 
     always_ff @(posedge clk) begin
         if (rst) begin
