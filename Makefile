@@ -244,13 +244,19 @@ control-unit:
 	build/control_tb/obj/control_tb > build/control_tb/run.log; grep -E "checks|^BENCH" build/control_tb/run.log
 	@grep -q '^BENCH PASS' build/control_tb/run.log
 
+# Full-size passes after a short one at every SB_SIZE from 15 to 31, with the frame probe; too long
+# for the sign-off bench, whose runs every mutant repeats
+.PHONY: pass-rate
+pass-rate:
+	sh tests/pass_rate/run_pass_rate.sh
+
 # Proofs behind the default-seed mutant survivors, each task with a deliberately wrong twin
 .PHONY: proofs
 proofs:
 	FORMAL_JOBS=$(NUM_CORES) sh tests/formal/run_proofs.sh
 
 # make -j2 takes these in order, so the flow starts beside the bench
-ci: model-test reset-check bench gplace early check-floorplan
+ci: model-test reset-check pass-rate bench gplace early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layout

@@ -877,6 +877,53 @@ module cqi_engine_tb;
     $display("FIGURE idle_end_ns %0.3f", idle_end);
   endtask
 
+  // A full-size pass after a 40-tone pass, for every SB_SIZE from 15 to 31, then at SB_SIZE 15
+  // with the first beat offered 65 to 95 cycles after the START write; each from its own power-up.
+  // The short pass and the delay leave the unit frames at other alignments, none of which may
+  // slow the full pass. Both passes take their beats from the workload's channel.
+  localparam int RATE_SHORT_BEATS = 40 * 12 * 3;
+
+  task automatic test_pass_rate();
+    int     pass_seq;
+    longint pass_cycles;
+    int     sb_size;
+    int     delay;
+    load(A, "workload");
+    load(B, "rate_short");
+    for (int point = 0; point < 48; point++) begin
+      sb_size = point < 17 ? 15 + point : 15;
+      delay   = point < 17 ? 0 : point - 16;
+      load(C, $sformatf("rate_sb%0d", sb_size));
+      power_up();
+      pass_seq = seq_next;
+      program_setup(B);
+      start_pass();
+      fork
+        feed(A, 0, RATE_SHORT_BEATS, 0);
+        collect(B, pass_seq, 0);
+      join
+      seq_next++;
+      finish_pass(B, pass_seq);
+      pass_seq = seq_next;
+      program_setup(C);
+      start_pass();
+      fork
+        begin
+          if (delay > 0) repeat (64 + delay) @(negedge clk);
+          feed(A, 0, n_beats(A), 0);
+        end
+        collect(C, pass_seq, 0);
+      join
+      seq_next++;
+      pass_cycles = last_cycle - first_cycle;
+      finish_pass(C, pass_seq);
+      if (pass_cycles > PASS_LIMIT)
+        fail($sformatf("SB_SIZE %0d, first beat held %0d cycles, after the short pass: pass took %0d cycles, limit %0d",
+                       sb_size, delay, pass_cycles, PASS_LIMIT));
+      $display("FIGURE pass_cycles_sb%0d_delay%0d %0d", sb_size, delay, pass_cycles);
+    end
+  endtask
+
   // Compute reset during a pass, with a start just written, and with a start pending
   task automatic test_compute_reset();
     logic [31:0] value;
@@ -2150,6 +2197,7 @@ module cqi_engine_tb;
     case (name)
       "workload":         return 90000.0;
       "reset_after_pass": return 80000.0;
+      "pass_rate":        return 4000000.0;
       default:            return 40000.0;
     endcase
   endfunction
@@ -2210,6 +2258,7 @@ module cqi_engine_tb;
         "held_start":       test_held_start();
         "spatial_sign":     test_spatial_sign();
         "reset_after_pass": test_reset_after_pass();
+        "pass_rate":        test_pass_rate();
         default:            fail({"unknown test ", test_name});
       endcase
       repeat (20) @(negedge clk);

@@ -184,8 +184,9 @@ def line(value):
     return "%040x" % (value & ((1 << LINE_BITS) - 1))
 
 
-def write_case(name, setup, beats, writes=None, run=True, note=""):
-    """One $readmemh file: header, register writes, beats, expected report (sequence 0)."""
+def write_case(name, setup, beats, writes=None, run=True, note="", store_beats=True):
+    """One $readmemh file: header, register writes, beats, expected report (sequence 0).
+    Without store_beats the file leaves the beats out, and the bench feeds them from another case."""
     if writes is None:
         writes = setup_writes(setup)
     report = []
@@ -198,7 +199,8 @@ def write_case(name, setup, beats, writes=None, run=True, note=""):
         words = [stored.get(index, 0) for index in range(setup.num_th)]
         report = model.run_pass(setup, words, frozenset(void), 0)
         dropped = len(void)
-    head = (len(writes) << HEAD_REGS | len(beats) << HEAD_BEATS | len(report) << HEAD_REPORT
+    stored_beats = beats if store_beats else []
+    head = (len(writes) << HEAD_REGS | len(stored_beats) << HEAD_BEATS | len(report) << HEAD_REPORT
             | dropped << HEAD_DROPPED | int(frame_err) << HEAD_FRAME_ERR | int(tag_err) << HEAD_TAG_ERR
             | int(valid) << HEAD_VALID | (setup.num_th & 0xFFFF) << HEAD_NUM_TH)
     path = os.path.join(CASE_DIR, name + ".hex")
@@ -208,7 +210,7 @@ def write_case(name, setup, beats, writes=None, run=True, note=""):
         out.write(line(head) + "\n")
         for address, data in writes:
             out.write(line(address << 32 | data) + "\n")
-        for tlast, user, data in beats:
+        for tlast, user, data in stored_beats:
             out.write(line(tlast << 144 | user << 128 | data) + "\n")
         for word in report:
             out.write(line(word) + "\n")
@@ -477,7 +479,35 @@ def build_all():
     build_round_zero(reports)
     build_sigma0(reports)
     build_sign_and_ends(reports)
+    build_rate(reports, workload, words)
     return reports
+
+
+# ============================================================================
+# Pass rate after a short pass
+# ============================================================================
+
+RATE_SHORT_TONES = 40
+
+
+def build_rate(reports, workload, words):
+    """Setups and reports on the workload's channel, whose beats the bench feeds from the workload
+    case: a 40-tone pass with SB_SIZE 3, then the full pass at each SB_SIZE from 15 to 31."""
+    short = model.PassSetup(num_tones=RATE_SHORT_TONES, num_hyp=workload.num_hyp, sb_size=3,
+                            sigma2=workload.sigma2, thresholds=workload.thresholds,
+                            hypotheses=workload.hypotheses)
+    short_words = words[:short.num_th]
+    reports["rate_short"] = write_case("rate_short", short, clean_beats(short, short_words),
+                                       note="first 40 tones of the workload, SB_SIZE 3",
+                                       store_beats=False)
+    for sb_size in range(15, 32):
+        setup = model.PassSetup(num_tones=workload.num_tones, num_hyp=workload.num_hyp,
+                                sb_size=sb_size, sigma2=workload.sigma2,
+                                thresholds=workload.thresholds, hypotheses=workload.hypotheses)
+        name = "rate_sb%d" % sb_size
+        reports[name] = write_case(name, setup, clean_beats(setup, words),
+                                   note="workload channel, SB_SIZE %d" % sb_size,
+                                   store_beats=False)
 
 
 # ============================================================================

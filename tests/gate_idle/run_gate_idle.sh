@@ -10,24 +10,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${GATE_IDLE_DIR:-$root/build/gate_idle}
 rtl_dir=${RTL_DIR:-$root/rtl}
 jobs=${NUM_CORES:-4}
-kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 cd "$root"
 mkdir -p "$work"
 
-# Latch model of the kit's clock gate, whose Liberty has no function
-cat > "$work/icg_model.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enabled;
-  always_latch if (!CLK) enabled = ENA | SE;
-  assign GCLK = CLK & enabled;
-endmodule
-MODEL
-
-# The kit's fakeram model ORs each write into the old word, so the copies write the word itself
-for macro in fakeram_256x128 fakeram_256x64; do
-  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' "$kit/$macro.v" > "$work/$macro.v"
-  grep -q "mem\[addr_in\] <= wd_in;" "$work/$macro.v" || { echo "GATE IDLE FAIL: the write of $macro.v is not the expected one"; exit 1; }
-done
+sh tests/sim_models.sh "$work" || { echo "GATE IDLE FAIL: models"; exit 1; }
 
 rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f.split("/")[-1] for f in json.load(open("design.json"))["files"]))' "$rtl_dir")
 
