@@ -12,6 +12,8 @@ limit=${FORMAL_SECONDS:-1800}
 jobs=${FORMAL_JOBS:-3}
 rm -rf "$work"
 mkdir -p "$work"
+# The tasks run inside the folder, so a relative FORMAL_DIR is made absolute
+work=$(cd "$work" && pwd)
 python3 "$root/tests/formal/make_variants.py" "$work/variants"
 
 gram_rtl="ch_buffer.sv gram_former.sv gram_lane.sv gram_compress.sv gram_round.sv sram_256x128.sv"
