@@ -99,3 +99,6 @@ proofs4,6d32932,proofs on revision 3's RTL (make proofs; 4 jobs; every task),,,,
 dev7,12364be,revision 3 on the frozen outline from the floorplan to GDS in the working checkout (make final from the tree stage; vt and final again; make signoff with --record; make handoff; handoff-check; sdc-compare; sram-lead),12.9,0,4.0,0,0,103274,14304.6,every sign-off check passed (make signoff verdict FAIL only on the two stale pending rows); port skew clk 19.1/20.1/20.8 ps SS/TT/FF; die 37324 um2; groute +4.6 / +15.0 no overflow; route 0 markers after 8 passes (1 h 57 min 30.7 GB); eco +10.1 / -0.2 (109 cells to RVT); vt RVT 41.73% SLVT 0.89% and s_tag[1] leaf to RVT: hold +4.0; clock slew 38.6 ps; IR 0.96%/1.37%; power 67.68 mW; idle 4.67%; handoff-check pass 4 x 580 arcs LEF 0 misses; sdc-compare PASS 0 misses; SRAM lead FF 58.8-91.4 ps
 release6,7a1536a,release 1.4: revision 3 from a clean checkout at one commit (make final; signoff --release; make handoff; project checks; sram-lead; handoff-check; sdc-compare),12.9,0,4.0,0,0,103274,14304.6,SIGNOFF PASS 29 passed in a --release run (lock 2 of 2 record 20 of 20 goals 2 of 2 nothing unrun); every saved database and the final DEF and netlist byte-identical to dev7 and the hand-off netlist LEF Liberty and SDC too; every own check passes; handoff-check Liberty 4 x 580 arcs and LEF pass; sdc-compare PASS 0 misses; SRAM lead FF 58.8-91.4 ps; make final 3 h 53 min at 8 threads (detailed route 1 h 53 min 30274 MB peak); whole run 5 h 13 min
 rate1,f515552,make pass-rate (bench pass_rate test under the frame probe; bench and probe of 68a2f1a) before the mend (21178ba) and after it,,,,,,,,after: 48 of 48 points within 52875 cycles (52717 to 52819) BENCH PASS PROBE PASS no frame lost factor phase at a SINR start all 16 values; before: 44 of 48 (SB_SIZE 16 105127; SB_SIZE 15 held 6 22 23 cycles 105139) all at factor phase 9 and 13080 SINR frames lost; factor count tried on a half-rate factor loop copy: PROBE FAIL 138549 frames; 230 s for 3.1 million cycles
+proofs5,f515552,proofs on the RTL with the factor store read mend (make proofs; 4 jobs beside the dev8 layout),,,,,,,,20 proofs PASS (gram_factor_miter 2460 s; off_done_miter 1162 s; quiet_group3 904 s; factor_miter 696 s; clamp_lane 642 s) and PORTS PASS gram_factor; 20 wrong twins FAIL; clamp_off_diagonal quiet_gate and gram_factor_gram UNDECIDED at 1800 s; status 1
+proofs5b,f515552,gram_factor_gram alone (PROOF_ONLY=gram_factor_gram FORMAL_SECONDS=5400; 1 job beside the dev8 layout and sign-off),,,,,,,,PROOF PASS gram_factor_gram 2525 s
+dev8,f515552,revision 3 with the factor store read mend laid out by the base flow from synthesis to GDS in the working checkout (make final; make signoff with --record; make handoff; handoff-check; sdc-compare; sram-lead),9.2,0,5.1,0,0,103059,14278.9,SIGNOFF PASS 28 passed (record written); every own check passes (reset 140 samples; gate idle; floorplan 296 pins; scan; idle 4.41%; Vt RVT 41.30% SLVT 1.06%); groute +3.9 / +15.0 no overflow; route 0 markers after 5 passes (1 h 45 min 30.7 GB peak); eco +9.1 / +5.4 (85 cells to RVT); port skew clk 22.9/18.6/18.8 ps SS/TT/FF; die 37324 um2; power 67.54 mW; IR 1.13%/1.07%; handoff-check 4 x 580 arcs and LEF pass; sdc-compare PASS 0 misses; SRAM lead FF 52.3-94.6 ps; make final 3 h 55 min at 8 threads

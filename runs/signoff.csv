@@ -4,19 +4,19 @@ cqi_engine,bench_busy_start_ns,483.171
 cqi_engine,bench_idle_end_ns,59349
 cqi_engine,bench_idle_start_ns,47613.3
 cqi_engine,bench_pass_cycles,52804
-cqi_engine,cell_area_um2,14304.6
+cqi_engine,cell_area_um2,14278.9
 cqi_engine,core_area_um2,35629.2
 cqi_engine,die_area_um2,37323.8
 cqi_engine,excepted_endpoints,2040
 cqi_engine,exceptions,12
-cqi_engine,hold_slack_ns,0.003998
+cqi_engine,hold_slack_ns,0.005141
 cqi_engine,max_delays_ns,14.889
 cqi_engine,period_ns,0.889
-cqi_engine,power_mw,67.6804
-cqi_engine,setup_slack_ns,0.012943
-cqi_engine,synth_cells,84247
+cqi_engine,power_mw,67.5415
+cqi_engine,setup_slack_ns,0.00917
+cqi_engine,synth_cells,84334
 cqi_engine,timed_endpoints,52952
-cqi_engine,wire_length_um,524279
+cqi_engine,wire_length_um,524926
 cqi_engine_eco1,bench_busy_end_ns,47425.9
 cqi_engine_eco1,bench_busy_start_ns,483.171
 cqi_engine_eco1,bench_idle_end_ns,59349
